@@ -1,0 +1,209 @@
+Himalia-SCL design review
+=========================
+
+The plan was reviewed by working concrete cases through it step by step (area
+and pin counts against the floorplan, budgets across clocks and corners, the
+clock and power plans, and the design's own hazards). Each fault below was
+shown with its failing case, and the plan and the specification were fixed.
+DR1 to DR11 come from the first review of the plan, R2-1 to R2-6 from the
+second, and DR12 and DR13 were found while the reset scheme was specified. The
+last column gives the testbench run (``+test=NAME``) or flow check that covers
+the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - The valley search writes site-table word 37 on port 0 in the cycle
+       the decision reads word 37 on port 1 for site (2, 5). The macro
+       returns undefined data. Histogram and weight words have the same
+       case.
+     - serious
+     - Each SRAM wrapper holds a port-1 read of the word being written on
+       port 0 for one cycle, so the read returns the new word, and asserts
+       that the macro never sees the case.
+     - ``+test=collide``, the wrapper assertion in every run
+   * - DR2
+     - After an odd number of AHB transfers the request toggle is 1. A core
+       reset alone clears the core's toggle, and on release the last request
+       (an old site-table write) is replayed. The ``PIXEL`` copy has the
+       same fault.
+     - serious
+     - On leaving reset the receiving side takes the synchronized sender's
+       toggle as its own. The core sends ``PIXEL`` again once both domains
+       are out of reset, and the camera side takes no ``cam_sof`` until
+       the copy has landed.
+     - ``+test=reset_core``, ``reset_cam``, ``reset_ahb``, after odd and
+       even numbers of writes
+   * - DR3
+     - ``rst_cam_n`` pulses at image row 50 of a first image. The
+       first-image register then holds rows 0 to 10 of this shot and 11 to
+       15 of the last one, and the second image mixes two shots unmarked.
+     - serious
+     - A first-image valid bit, set when a first image completes and
+       cleared by any reset, any closed image and every first-image
+       ``cam_sof``. A second image without it reports bits 2 and 3 as zero
+       and erasure on every site, and is counted in ``NOFIRST_COUNT``.
+     - ``+test=reset_cam``, ``+test=images`` (case ``no_first``)
+   * - DR4
+     - A 96 x 64 image with ``grid_y`` 0 never delivers grid row 64, so site
+       row 15 is never scored. An 80-wide image with ``grid_x`` 28 never
+       delivers words 20 to 23, and no flag word leaves at all.
+     - serious
+     - The grid must lie inside the image. An image cut short or too narrow
+       is closed, its unscored sites leave as erasure, all 16 words still
+       leave, and ``CLOSED_COUNT`` counts it.
+     - ``+test=images`` (cases ``short_image``, ``narrow_image``)
+   * - DR5
+     - At power-up site 37 holds random bins (bin 5 at 243, bin 13 at 190),
+       and the valley search overwrites a threshold just loaded over AHB. In
+       simulation the bins are X, and so are the thresholds.
+     - serious
+     - A clear zeroes both histogram macros in 512 cycles with
+       ``hist_busy`` set, on a write of ``HIST_CLEAR``, ``HIST_BASE`` or
+       ``HIST_SHIFT``. The search is off after reset and moves a threshold
+       only when both peaks hold ``valley_min``.
+     - ``+test=hist``
+   * - DR6
+     - Row 15 makes 32 sites final in about 20 cycles. At one site per cycle
+       and with rows 14 and 15 in one histogram macro, row 15's word leaves
+       at about 36 cycles, and two halvings push it past 40.
+     - serious
+     - The site-table word is read when the raw score arrives, the
+       correction finishes two sites per cycle, histogram rows alternate
+       between the macros, and a 32-entry queue keeps updates and halving
+       off the flag path.
+     - ``+test=workload`` (``flag_latency_cycles`` at most 40),
+       ``+test=hist`` (case ``saturate``)
+   * - DR7
+     - ``rst_core_n`` falls and the camera side sees it two ``clk_cam``
+       edges later (up to 32 ns), so ``cam_ready`` stays high and two beats
+       are taken by logic in reset. The AHB side has the same window.
+     - serious
+     - First fixed with asynchronously set view flops, which R2-3 showed to
+       be unsafe. As built, each neighbour stops its port within three or
+       four of its own edges, and the resetting domain acts later, 9, 5 or
+       4 of its edges after the pin.
+     - an assertion in every run, ``+test=reset_core``, ``reset_cam``,
+       ``reset_ahb``
+   * - DR8
+     - The search reads bins 0 to 7 of a site, the histogram unit halves the
+       site, and bins 8 to 15 are read already halved, so the valley moves by
+       one bin.
+     - minor
+     - The search reads the site again if the histogram unit changed it
+       during the reads.
+     - ``+test=valley``
+   * - DR9
+     - The macros have signal pins on all four edges (port 1's address pins
+       on the east end and on the top and bottom edges, port 0's on the west
+       end), so a macro flush with the core edge buries pins.
+     - minor
+     - Every macro keeps 40 um clear on every side, and its orientation is
+       chosen from the pin positions.
+     - floorplan check (clearances, orientations)
+   * - DR10
+     - The first outline assumed 0.42 mm2 of cells, but the scan netlist is
+       estimated at about 0.26 mm2 plus 0.06 mm2 of taps, which gives 43% at
+       6.0 mm2. The estimate also reaches only about 28,000 placed cells at
+       four lanes and 32,000 at six.
+     - minor
+     - The outline comes from the measured scan-netlist area with taps.
+       ``NUM_LANES`` is set from the first synthesis, and the planned size is
+       corrected if it is still off.
+     - floorplan check (utilization), first synthesis cell count
+   * - DR11
+     - From the southwest corner to H0's clock pins is about 4.9 mm, at
+       least 1.7 ns at ss even with ideal repeaters, against an insertion
+       limit of 3.5 ns.
+     - minor
+     - A hand-placed trunk of large clock buffers to the centre of the
+       sinks, and the tree balanced from there.
+     - insertion delay and skew script at every corner
+   * - R2-1
+     - The occupied peak drifts to mid-range (bin 2 at 90, bins 3 to 5
+       empty, bins 6 to 9 at 30, 120, 115 and 30, ``valley_min`` 32). Fixed
+       halves give peaks at bins 7 and 8 with nothing between, and the
+       threshold lands inside the occupied peak, so about half the atoms
+       read empty.
+     - serious
+     - The lower peak is the highest bin below the bin of the site's
+       current threshold, the upper peak the highest bin from it up, and the
+       site is left alone when no bin lies between them. With the
+       threshold in bin 4 the peaks are bins 2 and 7, and T becomes 98304.
+     - ``+test=valley`` (case ``valley_drift``)
+   * - R2-2
+     - An AHB write to a weight bank is at the macro (select and write
+       enable active, address 0x1FF) when ``rst_core_n`` falls just before
+       the macro's clock edge. The flops driving the macro clear at slightly
+       different times, and the macro writes another site's word.
+     - serious
+     - Every reset is synchronized in assertion and release, and every flop
+       is reset synchronously, so macro inputs change only on clock edges.
+       The added cycles are in the minimum lengths (200, 150 and 150 ns).
+     - ``+test=reset_core``, ``+test=reset_min`` (tables read back)
+   * - R2-3
+     - Another domain's asynchronously set view flops fan out to several
+       ``hclk`` flops that are not in reset. When the view changes near an
+       ``hclk`` edge they disagree, and the master sees a malformed ERROR, a
+       stale OKAY or a hang.
+     - serious
+     - A domain sees another domain's reset only through two-flop
+       synchronizers, of the pin and of the internal reset. The resetting
+       domain's internal reset acts after the neighbouring ports have
+       stopped.
+     - ``+test=reset_core``, ``reset_cam``, ``reset_ahb``, ``reset_min``,
+       the crossing check at sign-off
+   * - R2-4
+     - With grid 28/31 and no gap, the next shot's ``cam_sof`` comes 1.3
+       core cycles after the last beat and clears the first-image valid bit,
+       but rows 14 and 15 are decided about 25 cycles later and report state
+       0, loaded 0 and erasure 1.
+     - serious
+     - Image starts travel through the pipeline in order with the data, and
+       the valid bit is cleared when the start reaches the decision unit.
+     - ``+test=workload``, ``+test=images`` (case ``back_to_back``)
+   * - R2-5
+     - A ``HIST_SHIFT`` write from 15 to 16 starts a clear, which reaches
+       site 255 last. The search reads that site's old bins, converts bin 6
+       with the new shift and writes 393,216, so every atom there reads
+       empty.
+     - serious
+     - A clear or a write of ``HIST_BASE`` or ``HIST_SHIFT`` abandons the
+       site in progress, and the search waits for the clear to end.
+     - ``+test=valley``
+   * - R2-6
+     - A closed image cannot leave the histograms untouched, because the 160
+       scores of rows 0 to 9 have already left the queue. Keeping the rule
+       would need storage for 256 pending bins and a commit pass.
+     - minor
+     - The specification now says that sites final before the close keep
+       their counts and all other sites add none. The reference model
+       follows it.
+     - ``+test=hist`` (case ``closed_hist``)
+   * - DR12
+     - The core leaves reset and sends its first ``PIXEL`` copy while the
+       camera side still sees the core in reset. On its own release the
+       camera side takes the sender's toggle as its own, the request is
+       swallowed, and ``cam_ready`` never rises.
+     - serious
+     - The requester waits a fixed number of its own cycles after leaving
+       reset, longer than the receiver's three-cycle view, before its first
+       request.
+     - ``+test=reset_min`` (each reset alone and together, in each cycle of
+       a transfer), ``+test=reset_core``, ``reset_cam``
+   * - DR13
+     - A master starts a write on the second ``hclk`` edge after
+       ``hresetn`` rises, while the slave is still in its four-stage
+       synchronized reset with ``ahb_hreadyout`` high and ``ahb_hresp``
+       low. The write looks complete and is lost.
+     - serious
+     - The specification states that a transfer may start from the fifth
+       ``hclk`` rising edge after ``hresetn`` rises.
+     - ``+test=reset_ahb`` (a transfer at the fifth edge)

@@ -10,12 +10,15 @@ proc first_inst {pattern} {
 }
 
 # W0 turned back to R0, so its port 0 faces the lane corridor
-[first_inst *u_weight_store.u_bank0.u_macro] setOrient R0
+set sram [first_inst *u_weight_store.u_bank0.u_macro]
+$sram setPlacementStatus PLACED
+$sram setOrient R0
 
 # H1 pushed down onto the core edge
-set macro [first_inst *u_histogram.u_hist1.u_macro]
-lassign [$macro getLocation] x y
-$macro setLocation $x [[$block getCoreArea] yMin]
+set sram [first_inst *u_histogram.u_hist1.u_macro]
+$sram setPlacementStatus PLACED
+lassign [$sram getLocation] x y
+$sram setLocation $x [[$block getCoreArea] yMin]
 
 # cam_valid moved to the east edge
 set bpin [lindex [[$block findBTerm cam_valid] getBPins] 0]
@@ -23,9 +26,10 @@ set box [lindex [$bpin getBoxes] 0]
 set layer [$box getTechLayer]
 set width [expr {[$box xMax] - [$box xMin]}]
 set height [expr {[$box yMax] - [$box yMin]}]
+set y [$box yMin]
 set die [$block getDieArea]
 odb::dbBox_destroy $box
-odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] [$box yMin] [$die xMax] [expr {[$box yMin] + $height}]
+odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
 
 # scan chain 3 cut at its first flop
 set first [lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0]

@@ -128,15 +128,17 @@ Each pixel ``p`` becomes an 8-bit value before it is stored::
 
     q = min(255, max(0, p - dark_offset) >> pixel_shift)
 
-``dark_offset`` and ``pixel_shift`` come from the ``PIXEL`` register. A new
-value takes effect at the first ``cam_sof`` that arrives 1 us or more after
-the write's OKAY response. Earlier images keep the old value.
+``dark_offset`` and ``pixel_shift`` come from the ``PIXEL`` register. An
+image whose ``cam_sof`` arrives 1 us or more after a write's OKAY response
+uses the new value. An image that starts earlier may use either value, but
+never a mixture, and keeps it to its end.
 
 Grid and sites
 ^^^^^^^^^^^^^^
 
 The grid is 65 x 65 pixels with its origin at image pixel (``grid_y``,
-``grid_x``), from the ``GRID`` register, latched at each ``cam_sof``. Grid
+``grid_x``), from the ``GRID`` register. Its value is latched for each image
+as it starts, with the same 1 us rule as ``PIXEL``. Grid
 pixel (y, x) is image pixel (``grid_y`` + y, ``grid_x`` + x). Site (r, c),
 with r and c from 0 to 15, covers grid rows 4r to 4r+4 and grid columns 4c
 to 4c+4, so neighbouring sites share an edge row or column. The site number
@@ -245,8 +247,9 @@ bit is set adds one to bin::
     b = 0                                       if score < hist_base
     b = min(15, (score - hist_base) >> hist_shift)   otherwise
 
-A bin at 255 stays at 255, and the site's 16 bins are then all halved
-(shifted right by one) before the site's next update.
+An update that finds its bin at 255 leaves it at 255, and the site's 16
+bins are then all halved (shifted right by one) before the site's next
+update. An update that takes a bin from 254 to 255 halves nothing.
 
 A clear sets every bin of every site to zero in 512 ``clk_core`` cycles,
 with ``STATUS.hist_busy`` high meanwhile. It starts on a write of
@@ -464,7 +467,9 @@ Where requests meet
    * - AHB write of a counter, and a count in the same cycle
      - The write wins, and the count is lost.
    * - AHB write of ``GRID`` or ``PIXEL`` during an image
-     - The image keeps the value latched at its ``cam_sof``.
+     - The image keeps the value it latched as it started. The next image
+       uses the new value if its ``cam_sof`` comes 1 us or more after the
+       OKAY, else either value.
    * - AHB write of ``CTRL`` clearing ``valley_enable``
      - A site-table write of the search that is already under way may
        still land, within 64 ``clk_core`` cycles of the OKAY.

@@ -198,9 +198,9 @@ A first image has bits 2 and 3 at zero. The block keeps every site's
 occupied bit of the last first image and a first-image valid bit. The valid
 bit is cleared by a core or camera reset, by the ``cam_sof`` of every first
 image, and by every closed image. It is set when a first image's last site
-has been decided. A second image whose sites are decided while the valid bit
-is clear reports bits 2 and 3 as zero and erasure on every site, keeps
-bit 0, and adds one to ``NOFIRST_COUNT``. The valid bit and the stored bits
+has been decided. A second image that starts while the valid bit is clear
+reports bits 2 and 3 as zero and erasure on every site, keeps bit 0, and
+adds one to ``NOFIRST_COUNT`` as it starts, even if it is closed later. The valid bit and the stored bits
 act in image order: every site of an image is decided before the next
 image's ``cam_sof`` acts, however short the gap between them.
 

@@ -435,14 +435,9 @@ class SiteClassifier:
                     self.hist_update(s, score)
 
         # Image end
-        # Whether a second image without a valid first counts when it closes
-        # before any site is decided is left open, so the vectors avoid it.
+        # A second image without a valid first counts as it starts, closed or not.
         if nofirst:
-            if decided:
-                self.count(REG_NOFIRST_COUNT)
-            else:
-                self.unspecified.append(
-                    "image %d: second image without a valid first and no site decided" % number)
+            self.count(REG_NOFIRST_COUNT)
         if closed:
             self.count(REG_CLOSED_COUNT)
             self.first_valid = False

@@ -14,4 +14,14 @@ synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
 # $(call layout,SCRIPT,LOG): one stage script, pinned to PNR_THREADS threads
 layout = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version
+
+SIM_TOOL := poppy
+
+# $(call simulate_netlist,FILELIST,TOP,LOG): a gate-level netlist with the kit's cell models, timing checks
+# off; exits non-zero on $error or $fatal
+simulate_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1
+
+# Options of the tree builder's own for flow/clock_tree.tcl: no skew on purpose, so that timing repair
+# keeps the tree, and no tree held back to spare hold buffers.
+export CLOCK_TREE_OPTIONS := -max_skew 0 -no_tree_balance

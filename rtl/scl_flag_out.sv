@@ -40,9 +40,12 @@ module scl_flag_out (
     end
   end
 
+  // The row and image fields are reset, so the port never shows an unknown row while idle.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
-      if (accept && write_index == 3'(index)) begin
+      if (rst) begin
+        entry[index][68:64] <= 5'd0;
+      end else if (accept && write_index == 3'(index)) begin
         entry[index] <= {row_image, row_index, row_data};
       end else if (take && index < 3) begin
         entry[index] <= entry[index + 1];

@@ -84,6 +84,7 @@ module scl_weight_store #(
   logic [31:0] weight_word [NUM_LANES][7];
   logic [7:0]  weight_west [NUM_LANES];
   logic [231:0] weight_bytes [NUM_LANES];
+  logic [319:0] column_bytes [NUM_LANES];
   logic [7:0]  needed [NUM_LANES];
   logic        advance [NUM_LANES];
   logic [7:0]  returned [NUM_LANES][2];
@@ -100,7 +101,9 @@ module scl_weight_store #(
                             weight_word[lane][3], weight_word[lane][2], weight_word[lane][1], weight_word[lane][0]};
       lane_ready[lane] = lane_active[lane] && (present_current[lane] & needed[lane]) == needed[lane];
       lane_site[8*lane +: 8] = {current_row[lane], column_of(4'(lane), current_step[lane])};
-      col_weights[40*lane +: 40] = weight_bytes[lane][40*current_column[lane] +: 40];
+      // Padded to eight columns so that every column index selects defined bits.
+      column_bytes[lane] = {88'd0, weight_bytes[lane]};
+      col_weights[40*lane +: 40] = column_bytes[lane][40*current_column[lane] +: 40];
       col_leak[32*lane +: 32] = weight_bytes[lane][200 +: 32];
     end
   end

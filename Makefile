@@ -17,6 +17,7 @@ KIT := $(PDK_ROOT)/sky130A
 export DESIGN_TOP FLOW_DIR SETUP_DIR SYNTH_DIR RTL_FILES SDC_FILE NETLIST RC_FITTED PDK_ROOT
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 .PHONY: all setup synth floorplan gpl place early picture floorplan-check floorplan-check-bad flow-check-bad clean-flow FORCE
 all: place
@@ -156,3 +157,11 @@ doc/images/placed.png: $(call stage_db,place) flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+#
+# Landing checks (the test command)
+#
+.PHONY: ci
+ci:
+	bash checks/ci.sh
+include flow/backend.mk

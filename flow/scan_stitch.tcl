@@ -88,9 +88,6 @@ if {$listed != [dict size $flops]} {
 
 # Order by location
 # Flops are walked in bands of rows, west to east and back, so that each chain stays in one region.
-# The largest domain (clk_core) is split into pieces with one other domain between two pieces, so every
-# change of domain along a chain is a crossing that the constraints already bound, and the chains start
-# and end in it.
 set band [expr {round(100.0 * $dbu)}]
 set domains {}
 foreach unit $units { dict incr domains [lindex $unit 0] }
@@ -109,36 +106,65 @@ foreach domain $domain_order {
 }
 set main [lindex $domain_order 0]
 set others [lrange $domain_order 1 end]
-set main_walk [dict get $walks $main]
-set pieces [expr {[llength $others] + 1}]
-set order {}
-for {set piece 0} {$piece < $pieces} {incr piece} {
-    set first [expr {[llength $main_walk] * $piece / $pieces}]
-    set last [expr {[llength $main_walk] * ($piece + 1) / $pieces - 1}]
-    lappend order {*}[lrange $main_walk $first $last]
-    if {$piece < [llength $others]} { lappend order {*}[dict get $walks [lindex $others $piece]] }
-}
 
-# Chains of near-equal length, cut at unit boundaries
+# Chains of near-equal length
+# Every chain carries an eighth of each smaller domain between two pieces of the largest one
+# (clk_core), so each chain starts and ends in clk_core, where the scan ports are timed, and every
+# change of domain along it is a crossing that the constraints already bound.
 set total [dict size $flops]
-set chains {}
-set current {}
-set done 0
-set index 0
-foreach unit $order {
-    lassign $unit domain names
-    set target [expr {round(double($total) * ($index + 1) / $::scan(chains))}]
-    if {[llength $current] && $index < $::scan(chains) - 1 &&
-        abs($done + [llength $names] - $target) > abs($done - $target)} {
-        lappend chains $current
-        set current {}
-        incr index
+proc unit_size {unit} { llength [lindex $unit 1] }
+proc slice_walk {walk chains} {
+    set size 0
+    foreach unit $walk { incr size [unit_size $unit] }
+    set slices {}
+    set current {}
+    set done 0
+    set index 0
+    foreach unit $walk {
+        set target [expr {round(double($size) * ($index + 1) / $chains)}]
+        if {[llength $current] && $index < $chains - 1 &&
+            abs($done + [unit_size $unit] - $target) > abs($done - $target)} {
+            lappend slices $current
+            set current {}
+            incr index
+        }
+        lappend current $unit
+        incr done [unit_size $unit]
     }
-    foreach name $names { lappend current [list $domain $name] }
-    incr done [llength $names]
+    lappend slices $current
+    while {[llength $slices] < $chains} { lappend slices {} }
+    return $slices
 }
-lappend chains $current
-if {[llength $chains] != $::scan(chains)} { fail "made [llength $chains] chains, not $::scan(chains)" }
+set other_slices [lmap domain $others { slice_walk [dict get $walks $domain] $::scan(chains) }]
+set main_walk [dict get $walks $main]
+set chains {}
+set position 0
+for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+    set middle {}
+    foreach slices $other_slices { lappend middle {*}[lindex $slices $chain] }
+    set target [expr {round(double($total) * ($chain + 1) / $::scan(chains)) - round(double($total) * $chain / $::scan(chains))}]
+    set count 0
+    foreach unit $middle { incr count [unit_size $unit] }
+    set head {}
+    while {$position < [llength $main_walk]} {
+        set unit [lindex $main_walk $position]
+        if {$chain < $::scan(chains) - 1 && [llength $head] &&
+            abs($count + [unit_size $unit] - $target) > abs($count - $target)} break
+        lappend head $unit
+        incr count [unit_size $unit]
+        incr position
+    }
+    set split [expr {[llength $head] / 2}]
+    set units_of_chain [concat [lrange $head 0 [expr {$split - 1}]] $middle [lrange $head $split end]]
+    if {[llength $middle] && $split == 0} { fail "chain $chain has no clk_core flop to start on" }
+    set members {}
+    foreach unit $units_of_chain {
+        lassign $unit domain names
+        foreach name $names { lappend members [list $domain $name] }
+    }
+    lappend chains $members
+}
+if {$position != [llength $main_walk]} { fail "scan stitching left [expr {[llength $main_walk] - $position}] clk_core units unchained" }
 
 # Stitching
 proc output_net {inst} {

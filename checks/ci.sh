@@ -1,0 +1,48 @@
+#!/bin/bash
+# Landing checks: each step runs in turn, and the summary line counts them.
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$(date +%s)
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 30 "$log"
+        echo "   FAIL ($(( $(date +%s) - start )) s), log in $log"
+    fi
+}
+
+# A sign-off run passes on OPEN or PARTIAL only with every failure on the pending list.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"' _ "$@"
+}
+
+step model python3 model/test_model.py
+step vectors bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases > /dev/null && ls build/ci/cases | grep -q . && for case in build/ci/cases/*; do diff -r "$case" "tests/cases/${case##*/}" || exit 1; done'
+signoff_step signoff_function signoff/himalia_scl.toml --only lock,design,bench,mutants --out build/signoff_ci
+step flow make gpl CHECKED_STAGE=stitch
+step floorplan_check make floorplan-check floorplan-check-bad CHECKED_STAGE=stitch
+step flow_check_bad make flow-check-bad CHECKED_STAGE=stitch
+step eqcheck make eqcheck eqcheck-bad
+step xcheck make xcheck xcheck-bad
+signoff_step signoff_early signoff/himalia_scl.toml --early build/flow/stitch/himalia_scl.def --out build/signoff_early
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

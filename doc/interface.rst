@@ -516,6 +516,10 @@ slowest neighbouring clock to see both the pin and the internal reset. A
 shorter pulse may have no effect, or a partial one. All three clocks must
 run during a reset.
 
+A beat taken after a reset pin falls, but before ``cam_ready`` drops, is
+part of the image in progress, so an image whose ``cam_sof`` is taken then
+is dropped with it.
+
 Core reset alone
 ^^^^^^^^^^^^^^^^
 

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS and TNS are
+setup at ss_100C_1v60 in the functional mode, hold is the worst at
+ff_n40C_1v95; figures after routing are from sign-off's own extraction
+where the sign-off column names a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - e2a9980
+     - synthesis, 3 to 6 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30,493 cells at 4 lanes
+     - r01_lane_count.rst
+   * - r02
+     - f76e3b8
+     - detailed placement
+     - -0.062
+     - -0.062
+     - not timed
+     - 
+     - 
+     - 45.0% of 6.41 mm2
+     - r02_first_placement.rst
+   * - r03
+     - 3677f74
+     - detailed placement
+     - +0.243
+     - 0
+     - not timed
+     - 
+     - 
+     - 45.0%, 33,572 cells
+     - r02_first_placement.rst
+   * - r04
+     - ccbbceb
+     - GDS, sign-off without the bench
+     - +0.546
+     - 0
+     - +0.056
+     - 0
+     - 1 (npc.2)
+     - 46.2% of 6.26 mm2, 36,903 cells
+     - r04_first_signoff.rst

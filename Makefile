@@ -165,3 +165,10 @@ clean-flow:
 ci:
 	bash checks/ci.sh
 include flow/backend.mk
+
+#
+# Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks
+#
+.PHONY: signoff
+signoff:
+	bash checks/signoff.sh

@@ -36,6 +36,7 @@ signoff_step signoff_function signoff/himalia_scl.toml --only lock,design,bench,
 step flow make gpl CHECKED_STAGE=stitch
 step floorplan_check make floorplan-check floorplan-check-bad CHECKED_STAGE=stitch
 step flow_check_bad make flow-check-bad CHECKED_STAGE=stitch
+step names_check_bad make names-check-bad
 step eqcheck make eqcheck eqcheck-bad
 step xcheck make xcheck xcheck-bad
 signoff_step signoff_early signoff/himalia_scl.toml --early build/flow/stitch/himalia_scl.def --out build/signoff_early

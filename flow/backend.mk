@@ -1,6 +1,6 @@
 # Clock tree to GDS, and the checks of the routed block
 
-.PHONY: cts route final clock-check clock-check-bad scan-check scan-check-bad signoff-full routed-picture
+.PHONY: cts route final clock-check clock-check-bad scan-check scan-check-bad names-check-bad signoff-full routed-picture
 
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 FINAL_DIR := $(FLOW_DIR)/final
@@ -14,6 +14,9 @@ CELL_REF := $(KIT)/libs.ref/sky130_fd_sc_hd
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/scenes.tcl flow/settings/floorplan.tcl flow/settings/clock.tcl \
     flow/settings/timing.tcl flow/settings/route.tcl constraints/func.sdc constraints/shift.sdc \
     $(CELL_REF)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# The floorplan reads the set-up's copy of the cell LEF, and every later database carries it.
+INPUTS_floorplan += $(SETUP_DIR)/cells/sky130_fd_sc_hd.lef
 
 INPUTS_cts := $(BACKEND_COMMON) flow/clock_tree.tcl $(call stage_db,place)
 INPUTS_repair := $(BACKEND_COMMON) flow/timing_repair.tcl $(call stage_db,cts)
@@ -38,6 +41,7 @@ $(call stage_db,route): $(STAMPS)/route.sum
 	$(call run_stage,route,$(call layout,flow/detail_route.tcl,$(LOGS)/route.log))
 $(call stage_db,final): $(STAMPS)/final.sum
 	$(call run_stage,final,$(call layout,flow/finish.tcl,$(LOGS)/final.log))
+	$(call run_stage,names,python3 checks/netlist_names.py $(FINAL_DIR)/$(DESIGN_TOP).v > $(LOGS)/names.log 2>&1)
 
 cts: $(call stage_db,repair)
 	@cat $(FLOW_DIR)/reports/repair.scenes.rpt
@@ -83,6 +87,20 @@ clock-check-bad: $(call stage_db,final)
 	    if grep -qF -- "$$expected" $(LOGS)/clock_check_bad.log; then echo "detected: $$expected"; \
 	    else echo "missed: $$expected"; status=1; fi; \
 	done < tests/cases/clock_tree_bad/expected.txt; exit $$status
+
+# Netlist names: a net and an instance that share a name are refused by netlist readers. The bad case
+# is a two-buffer netlist whose first buffer drives a net of its own name.
+NAMES_BAD := $(LOGS)/names_bad.v
+names-check-bad:
+	@mkdir -p $(LOGS)
+	@printf '%s\n' 'module bad (a, y);' '  input a;' '  output y;' '  wire feed_0;' \
+	    '  sky130_fd_sc_hd__buf_1 feed_0 (.A(a), .X(feed_0));' '  sky130_fd_sc_hd__buf_1 out (.A(feed_0), .X(y));' \
+	    'endmodule' > $(NAMES_BAD)
+	@if python3 checks/netlist_names.py $(NAMES_BAD) > $(LOGS)/names_bad.log 2>&1; then \
+	    echo "name check passed the bad case"; exit 1; \
+	fi
+	@if grep -qF "clash: feed_0 is a net and an instance" $(LOGS)/names_bad.log; then echo "detected: feed_0"; \
+	else echo "missed: feed_0, see $(LOGS)/names_bad.log"; exit 1; fi
 
 # Scan shift: the chains are traced on the final DEF, and the netlist written from it shifts a random
 # pattern through all of them in the simulator.
@@ -131,3 +149,52 @@ routed-picture: doc/images/routed.png
 doc/images/routed.png: $(call stage_db,final) flow/routed_picture.tcl
 	@mkdir -p $(LOGS)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+#
+# Pre-route wire values fitted to the extraction, and their correlation on the routed block
+#
+SLOW_SPEF := $(FINAL_DIR)/$(DESIGN_TOP).ss.spef
+RC_FIT_DIR := $(FLOW_DIR)/rc_fit
+CORRELATION_DIR := $(FLOW_DIR)/correlation
+STAGE_MARGINS := flow/settings/stage_margins.tcl
+
+.PHONY: rc-fit correlation correlation-bad
+
+rc-fit: $(call stage_db,final)
+	@mkdir -p $(RC_FIT_DIR)
+	$(call run_stage,rc_sample,RC_SAMPLE_OUT=$(RC_FIT_DIR)/nets.tsv RC_SAMPLE_SPEF=$(SLOW_SPEF) \
+	    $(call layout,flow/rc_sample.tcl,$(LOGS)/rc_sample.log))
+	@python3 flow/fit_rc.py $(RC_FIT_DIR)/nets.tsv $(SLOW_SPEF) $(SETUP_DIR)/layer_rc.tcl $(RC_FITTED) \
+	    "$$(git describe --always --dirty 2>/dev/null || echo unknown)"
+
+# $(call correlate,DIR,MUTATION): the extracted and estimated tables of the routed block, each stage's
+# table on the same endpoints, then the comparison. The logs stay in DIR.
+define correlate
+	@rm -rf $(1) && mkdir -p $(1)
+	@for stage in final grt repair place; do \
+	    if ! CORRELATION_STAGE=$$stage CORRELATION_OUT=$(1)/$$stage.tsv CORRELATION_ENDPOINTS=$(1)/final.tsv \
+	        CORRELATION_SPEF=$(SLOW_SPEF) CORRELATION_MUTATE=$(2) \
+	        $(call layout,checks/correlation_stage.tcl,$(1)/$$stage.log); then \
+	        tail -n 5 $(1)/$$stage.log; echo "correlation: $$stage failed, see $(1)/$$stage.log"; exit 1; \
+	    fi; \
+	done
+	@python3 checks/correlation.py $(1) $(STAGE_MARGINS) > $(1)/result.log 2>&1; status=$$?; \
+	grep -v "^FAIL:" $(1)/result.log; grep "^FAIL:" $(1)/result.log | head -n 10; exit $$status
+endef
+
+correlation: $(call stage_db,final)
+	$(call correlate,$(CORRELATION_DIR),)
+
+# The bad case raises every fitted wire value by half; the check must fail with each expected finding.
+correlation-bad: $(call stage_db,final)
+	@if $(MAKE) --no-print-directory correlation-bad-run > /dev/null 2>&1; then \
+	    echo "correlation check passed the bad case"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(CORRELATION_DIR)_bad/result.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/correlation_bad/expected.txt; exit $$status
+
+.PHONY: correlation-bad-run
+correlation-bad-run:
+	$(call correlate,$(CORRELATION_DIR)_bad,tests/cases/correlation_bad/scale_rc.tcl)

@@ -266,8 +266,10 @@ for {set round 0} {$round <= $::clock(pad_rounds)} {incr round} {
         dict set latency $root [group_latency [$block findNet $root]]
         set latest [expr {max($latest, [lindex [dict get $latency $root] 2])}]
     }
+    # The main net is never padded. Its pad would drive the top of the whole ungated tree, which put
+    # a nanosecond on all 4,500 of its sinks, so only the gate feeds are moved.
     set early [dict keys [dict filter $latency script {root times} {
-        expr {[lindex $times 1] < $latest - $::clock(skew_budget)}
+        expr {$root ne [$main_net getName] && [lindex $times 1] < $latest - $::clock(skew_budget)}
     }]]
     puts [format "clock_tree: balance round %d, sinks from %.3f to %.3f ns, %d groups early" $round \
         [tcl::mathfunc::min {*}[lmap times [dict values $latency] { lindex $times 1 }]] $latest [llength $early]]

@@ -30,9 +30,10 @@ proc scan_twin {master} {
     return ""
 }
 
+# The cell LEF is the run-time copy from the set-up, whose diode has no gate area.
 proc load_views {} {
     read_lef $::kit_cells/techlef/sky130_fd_sc_hd__nom.tlef
-    read_lef $::kit_cells/lef/sky130_fd_sc_hd.lef
+    read_lef [file join $::setup_dir cells sky130_fd_sc_hd.lef]
     foreach macro $::floorplan(sram_masters) { read_lef [file join $::setup_dir $macro.lef] }
     read_liberty $::kit_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
     foreach macro $::floorplan(sram_masters) { read_liberty [file join $::setup_dir $macro.lib] }
@@ -70,12 +71,35 @@ proc read_constraints {} {
         fail "constraints that match nothing in $::env(SDC_FILE):\n  [join $::unmatched "\n  "]"
     }
 
+    # The fit to our own extraction comes last, so its placement wire values replace the layer average.
     source [file join $::setup_dir layer_rc.tcl]
-    set fitted [file join $::settings_dir rc_fitted.tcl]
-    if {[file exists $fitted]} { source $fitted }
     set_wire_rc -signal -layers $::place(signal_rc_layers)
     set_wire_rc -clock -layers $::place(clock_rc_layers)
+    set fitted [file join $::settings_dir rc_fitted.tcl]
+    if {[file exists $fitted]} { source $fitted }
     set_dont_use $::cells(dont_use_repair)
+}
+
+# Ports that an SDC file holds by case analysis
+proc case_analysis_ports {file} {
+    set ports {}
+    foreach line [sdc_lines $file] {
+        if {[regexp {^\s*set_case_analysis\s+\S+\s+(\[get_ports [^]]*\])} $line -> query]} {
+            lappend ports {*}[uplevel #0 "eval list $query"]
+        }
+    }
+    return $ports
+}
+
+# Electrical repair
+# scan_en and scan_mode are constant under case analysis in every mode, so the timer gives their nets
+# (the scan_en tree, the clock gates' test enable) no slew and repair_design passes them by, while
+# sign-off still holds them to the limits. The repair runs with the case analysis lifted, and the
+# constraints are read again after it.
+proc repair_electrical {args} {
+    foreach port [case_analysis_ports $::env(SDC_FILE)] { unset_case_analysis $port }
+    repair_design {*}$args
+    read_constraints
 }
 
 # Timing set-up checks

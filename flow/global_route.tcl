@@ -17,6 +17,8 @@ report_scenes grt
 
 # Repair on the global routes
 global_route -start_incremental
+repair_electrical_scenes -slew_margin $::timing(slew_margin) -cap_margin $::timing(cap_margin) \
+    -max_wire_length $::place(max_wire_length)
 repair_timing -setup -skip_pin_swap -setup_margin $::timing(setup_margin)
 unset_dont_use $::cells(hold_cells)
 repair_timing -hold -hold_margin $::timing(hold_margin)

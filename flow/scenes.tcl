@@ -7,7 +7,7 @@ proc corner_liberty {corner} {
 # A stage reads the database of the stage before it, with one scene for each mode and corner.
 proc load_scenes {name} {
     read_lef $::kit_cells/techlef/sky130_fd_sc_hd__nom.tlef
-    read_lef $::kit_cells/lef/sky130_fd_sc_hd.lef
+    read_lef [file join $::setup_dir cells sky130_fd_sc_hd.lef]
     foreach macro $::floorplan(sram_masters) { read_lef [file join $::setup_dir $macro.lef] }
     foreach corner [dict keys $::timing(corners)] { read_liberty [corner_liberty $corner] }
     set macro_views [lmap macro $::floorplan(sram_masters) { file join $::setup_dir $macro.lib }]
@@ -23,6 +23,24 @@ proc load_scenes {name} {
         foreach corner [dict keys $::timing(corners)] {
             define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_liberty $corner] $macro_views]
         }
+        set ::env(SDC_FILE) $sdc
+        read_constraints
+    }
+    set ::env(SDC_FILE) $flow_sdc
+    set_mode [lindex [dict keys $::timing(modes)] 0]
+}
+
+# Electrical repair in every mode at once, with the case analysis lifted as in repair_electrical
+proc repair_electrical_scenes {args} {
+    dict for {mode sdc} $::timing(modes) {
+        set_mode $mode
+        foreach port [case_analysis_ports $sdc] { unset_case_analysis $port }
+    }
+    repair_design {*}$args
+
+    set flow_sdc $::env(SDC_FILE)
+    dict for {mode sdc} $::timing(modes) {
+        set_mode $mode
         set ::env(SDC_FILE) $sdc
         read_constraints
     }

@@ -174,6 +174,27 @@ foreach sram $srams {
 }
 spill [file join $out macro_pins.txt] "[join $macro_pins \n]\n"
 
+# Cell LEF
+# The kit's diode_2 gives its DIODE pin a gate area as well as a diffusion area. The antenna check then
+# counts every diode as gate, which dilutes the ratio at a small gate about fourfold, so repair stops
+# early and sign-off, whose cell LEF has the diffusion area alone, finds the nets still over. The copy
+# drops the gate area.
+set cell_lef_text [slurp $cell_lef]
+set diode_start [string first "\nMACRO sky130_fd_sc_hd__diode_2\n" $cell_lef_text]
+set diode_end [string first "\nEND sky130_fd_sc_hd__diode_2\n" $cell_lef_text $diode_start]
+if {$diode_start < 0 || $diode_end < 0} {
+    puts stderr "setup: no diode_2 in $cell_lef"
+    exit 1
+}
+set diode [string range $cell_lef_text $diode_start $diode_end]
+set fixed [regsub -all {\n\s*ANTENNAGATEAREA [0-9.]+ ;} $diode "" diode_fixed]
+if {$fixed != 1} {
+    puts stderr "setup: expected one gate area on diode_2 in $cell_lef, found $fixed"
+    exit 1
+}
+file mkdir [file join $out cells]
+spill [file join $out cells sky130_fd_sc_hd.lef] [string replace $cell_lef_text $diode_start $diode_end $diode_fixed]
+
 # Pre-route wire RC
 # Per-layer values from the kit's OpenRCX rules at the max corner, which sign-off extracts the slow corner with.
 # Resistance is the rule's own at minimum width. Capacitance is that of a minimum-width wire over the layer

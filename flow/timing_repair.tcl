@@ -9,6 +9,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::place(tie_paddin
 estimate_parasitics -placement
 report_scenes cts
 
+# The clock gate copies share their enable and test enable nets, which need buffers now.
+repair_electrical_scenes -slew_margin $::timing(slew_margin) -cap_margin $::timing(cap_margin) \
+    -max_wire_length $::place(max_wire_length)
+estimate_parasitics -placement
+
 repair_timing -setup -skip_pin_swap -setup_margin $::timing(setup_margin)
 
 # Delay cells are free for hold repair alone.

@@ -48,6 +48,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite's htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, which a single-transfer slave treats alike"
+
 # Crossings
 [[crossing]]
 scheme = "reset"

@@ -21,3 +21,7 @@ set ::place(tie_padding) 1
 # Electrical repair keeps a margin on the limits for the wires that routing adds.
 set ::place(slew_margin) 20
 set ::place(cap_margin) 20
+
+# Longest wire without a repeater. A net of 1,800 um behind a buf_12 came out at 1.14 ns of slew at
+# the slow corner once extracted, where the estimates had kept it inside the margin.
+set ::place(max_wire_length) 1000

@@ -16,3 +16,8 @@ set ::timing(modes) {
 # hold look better than it will once extracted with the min rules, so hold repair keeps a margin.
 set ::timing(setup_margin) 0.0
 set ::timing(hold_margin) 0.05
+
+# Electrical repair behind the tree
+# The margins cover the step from the estimates to the extracted wires.
+set ::timing(slew_margin) 20
+set ::timing(cap_margin) 20

@@ -60,6 +60,51 @@ from = ["rst_core_n", "rst_cam_n", "hresetn"]
 modes = ["func"]
 reason = "each reset pin is sampled only by synchronizer chains, in its own domain and in each neighbouring one"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req_toggle", "u_regs.ack_toggle", "u_regs.copy_toggle", "u_cam_in.copy_ack", "u_cam_fifo.wr_gray"]
+modes = ["func"]
+reason = "request and acknowledge toggles of the AHB and shadow-register handshakes, and the FIFO's Gray write pointer, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_reset.delay_stage[1]", "u_cam_reset.delay_stage[2]", "u_core_reset.delay_stage[6]"]
+modes = ["func"]
+reason = "each domain's internal reset, seen by the neighbouring domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_wdata", "u_ahb_slave.req_write", "u_ahb_slave.req_index", "u_ahb_slave.req_target"]
+to = ["u_regs.*"]
+modes = ["func"]
+reason = "AHB request fields, held in the hclk domain from before the request toggle flips until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata"]
+to = ["u_ahb_slave.ahb_hrdata"]
+modes = ["func"]
+reason = "read data, held in the core domain from before the acknowledge toggle flips until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.copy_data"]
+to = ["u_cam_in.received_offset", "u_cam_in.received_shift"]
+modes = ["func"]
+reason = "dark offset and pixel shift, held in the core domain from before the copy toggle flips until the camera side asks again"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cam_fifo.entry"]
+to = ["u_cam_fifo.rd_data"]
+modes = ["func"]
+reason = "FIFO words, written before the Gray write pointer that covers them crosses, and read only after it has"
+
+# Registers whose flattened names differ between synthesis and the reference reader
+[[retimed]]
+registers = ["u_weight_store.*"]
+reason = "synthesis flattens the weight store's multi-dimensional register arrays in another index order than the reference reader, so registers pair wrongly; the project's equivalence proof holds the stitched netlist equal to the RTL, and equiv holds the final netlist to the synthesized one"
+
 # Static IR
 # The chip's met5 continues across the block, so each met5 strap is fed at both of its ends on the
 # block edge (75 straps a net at a 27.2 um pitch). The points follow the outline of the floorplan.

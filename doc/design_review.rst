@@ -28,7 +28,7 @@ the finding.
      - Each SRAM wrapper holds a port-1 read of the word being written on
        port 0 for one cycle, so the read returns the new word, and asserts
        that the macro never sees the case.
-     - ``+test=collide``, the wrapper assertion in every run
+     - ``+test=collisions``, the wrapper assertion in every run
    * - DR2
      - After an odd number of AHB transfers the request toggle is 1. A core
        reset alone clears the core's toggle, and on release the last request
@@ -50,7 +50,7 @@ the finding.
        cleared by any reset, any closed image and every first-image
        ``cam_sof``. A second image without it reports bits 2 and 3 as zero
        and erasure on every site, and is counted in ``NOFIRST_COUNT``.
-     - ``+test=reset_cam``, ``+test=images`` (case ``no_first``)
+     - ``+test=reset_cam``, ``+test=closed_images`` (case ``no_first``)
    * - DR4
      - A 96 x 64 image with ``grid_y`` 0 never delivers grid row 64, so site
        row 15 is never scored. An 80-wide image with ``grid_x`` 28 never
@@ -59,7 +59,7 @@ the finding.
      - The grid must lie inside the image. An image cut short or too narrow
        is closed, its unscored sites leave as erasure, all 16 words still
        leave, and ``CLOSED_COUNT`` counts it.
-     - ``+test=images`` (cases ``short_image``, ``narrow_image``)
+     - ``+test=closed_images`` (cases ``short_image``, ``narrow_image``)
    * - DR5
      - At power-up site 37 holds random bins (bin 5 at 243, bin 13 at 190),
        and the valley search overwrites a threshold just loaded over AHB. In
@@ -69,7 +69,7 @@ the finding.
        ``hist_busy`` set, on a write of ``HIST_CLEAR``, ``HIST_BASE`` or
        ``HIST_SHIFT``. The search is off after reset and moves a threshold
        only when both peaks hold ``valley_min``.
-     - ``+test=hist``
+     - ``+test=valley``
    * - DR6
      - Row 15 makes 32 sites final in about 20 cycles. At one site per cycle
        and with rows 14 and 15 in one histogram macro, row 15's word leaves
@@ -80,7 +80,7 @@ the finding.
        between the macros, and a 32-entry queue keeps updates and halving
        off the flag path.
      - ``+test=workload`` (``flag_latency_cycles`` at most 40),
-       ``+test=hist`` (case ``saturate``)
+       ``+test=collisions`` (case ``saturate``)
    * - DR7
      - ``rst_core_n`` falls and the camera side sees it two ``clk_cam``
        edges later (up to 32 ns), so ``cam_ready`` stays high and two beats
@@ -168,7 +168,7 @@ the finding.
      - serious
      - Image starts travel through the pipeline in order with the data, and
        the valid bit is cleared when the start reaches the decision unit.
-     - ``+test=workload``, ``+test=images`` (case ``back_to_back``)
+     - ``+test=workload``, ``+test=closed_images`` (case ``back_to_back``)
    * - R2-5
      - A ``HIST_SHIFT`` write from 15 to 16 starts a clear, which reaches
        site 255 last. The search reads that site's old bins, converts bin 6
@@ -186,7 +186,7 @@ the finding.
      - The specification now says that sites final before the close keep
        their counts and all other sites add none. The reference model
        follows it.
-     - ``+test=hist`` (case ``closed_hist``)
+     - ``+test=closed_images`` (case ``closed_hist``)
    * - DR12
      - The core leaves reset and sends its first ``PIXEL`` copy while the
        camera side still sees the core in reset. On its own release the

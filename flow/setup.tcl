@@ -61,6 +61,8 @@ set rules {
     {einvp_*         excluded "three-state inverter; the block has no three-state bus"}
     {dlclkp_*        excluded "clock gate without test enable; every gate must open under scan_en and scan_mode"}
     {clkinvlp_*      excluded "low-power clock inverter with weak drive, slow under the clock tree's loads"}
+    {and2_0          excluded "its nitride poly cut lies too near the cell edge and breaks npc.2 beside some neighbours"}
+    {o21ai_0         excluded "its nitride poly cut lies too near the cell edge and breaks npc.2 beside some neighbours"}
     {clkbuf_1        logic    "drive-1 clock buffer, too weak for the tree"}
     {clkinv_1        logic    "drive-1 clock inverter, too weak for the tree"}
     {clkbuf_*        clock    "clock buffer"}

@@ -107,7 +107,8 @@ reason = "synthesis flattens the weight store's multi-dimensional register array
 
 # Static IR
 # The chip's met5 continues across the block, so each met5 strap is fed at both of its ends on the
-# block edge (75 straps a net at a 27.2 um pitch). The points follow the outline of the floorplan.
+# block edge (75 straps a net at a 27.2 um pitch), 20 um inside the die on the west and at x = 3050 um
+# on the east, so that a small change of the outline keeps them on the straps.
 [power]
-sources.VDD = [["met5", 10.92, 38.08], ["met5", 3073.38, 38.08], ["met5", 10.92, 65.28], ["met5", 3073.38, 65.28], ["met5", 10.92, 92.48], ["met5", 3073.38, 92.48], ["met5", 10.92, 119.68], ["met5", 3073.38, 119.68], ["met5", 10.92, 146.88], ["met5", 3073.38, 146.88], ["met5", 10.92, 174.08], ["met5", 3073.38, 174.08], ["met5", 10.92, 201.28], ["met5", 3073.38, 201.28], ["met5", 10.92, 228.48], ["met5", 3073.38, 228.48], ["met5", 10.92, 255.68], ["met5", 3073.38, 255.68], ["met5", 10.92, 282.88], ["met5", 3073.38, 282.88], ["met5", 10.92, 310.08], ["met5", 3073.38, 310.08], ["met5", 10.92, 337.28], ["met5", 3073.38, 337.28], ["met5", 10.92, 364.48], ["met5", 3073.38, 364.48], ["met5", 10.92, 391.68], ["met5", 3073.38, 391.68], ["met5", 10.92, 418.88], ["met5", 3073.38, 418.88], ["met5", 10.92, 446.08], ["met5", 3073.38, 446.08], ["met5", 10.92, 473.28], ["met5", 3073.38, 473.28], ["met5", 10.92, 500.48], ["met5", 3073.38, 500.48], ["met5", 10.92, 527.68], ["met5", 3073.38, 527.68], ["met5", 10.92, 554.88], ["met5", 3073.38, 554.88], ["met5", 10.92, 582.08], ["met5", 3073.38, 582.08], ["met5", 10.92, 609.28], ["met5", 3073.38, 609.28], ["met5", 10.92, 636.48], ["met5", 3073.38, 636.48], ["met5", 10.92, 663.68], ["met5", 3073.38, 663.68], ["met5", 10.92, 690.88], ["met5", 3073.38, 690.88], ["met5", 10.92, 718.08], ["met5", 3073.38, 718.08], ["met5", 10.92, 745.28], ["met5", 3073.38, 745.28], ["met5", 10.92, 772.48], ["met5", 3073.38, 772.48], ["met5", 10.92, 799.68], ["met5", 3073.38, 799.68], ["met5", 10.92, 826.88], ["met5", 3073.38, 826.88], ["met5", 10.92, 854.08], ["met5", 3073.38, 854.08], ["met5", 10.92, 881.28], ["met5", 3073.38, 881.28], ["met5", 10.92, 908.48], ["met5", 3073.38, 908.48], ["met5", 10.92, 935.68], ["met5", 3073.38, 935.68], ["met5", 10.92, 962.88], ["met5", 3073.38, 962.88], ["met5", 10.92, 990.08], ["met5", 3073.38, 990.08], ["met5", 10.92, 1017.28], ["met5", 3073.38, 1017.28], ["met5", 10.92, 1044.48], ["met5", 3073.38, 1044.48], ["met5", 10.92, 1071.68], ["met5", 3073.38, 1071.68], ["met5", 10.92, 1098.88], ["met5", 3073.38, 1098.88], ["met5", 10.92, 1126.08], ["met5", 3073.38, 1126.08], ["met5", 10.92, 1153.28], ["met5", 3073.38, 1153.28], ["met5", 10.92, 1180.48], ["met5", 3073.38, 1180.48], ["met5", 10.92, 1207.68], ["met5", 3073.38, 1207.68], ["met5", 10.92, 1234.88], ["met5", 3073.38, 1234.88], ["met5", 10.92, 1262.08], ["met5", 3073.38, 1262.08], ["met5", 10.92, 1289.28], ["met5", 3073.38, 1289.28], ["met5", 10.92, 1316.48], ["met5", 3073.38, 1316.48], ["met5", 10.92, 1343.68], ["met5", 3073.38, 1343.68], ["met5", 10.92, 1370.88], ["met5", 3073.38, 1370.88], ["met5", 10.92, 1398.08], ["met5", 3073.38, 1398.08], ["met5", 10.92, 1425.28], ["met5", 3073.38, 1425.28], ["met5", 10.92, 1452.48], ["met5", 3073.38, 1452.48], ["met5", 10.92, 1479.68], ["met5", 3073.38, 1479.68], ["met5", 10.92, 1506.88], ["met5", 3073.38, 1506.88], ["met5", 10.92, 1534.08], ["met5", 3073.38, 1534.08], ["met5", 10.92, 1561.28], ["met5", 3073.38, 1561.28], ["met5", 10.92, 1588.48], ["met5", 3073.38, 1588.48], ["met5", 10.92, 1615.68], ["met5", 3073.38, 1615.68], ["met5", 10.92, 1642.88], ["met5", 3073.38, 1642.88], ["met5", 10.92, 1670.08], ["met5", 3073.38, 1670.08], ["met5", 10.92, 1697.28], ["met5", 3073.38, 1697.28], ["met5", 10.92, 1724.48], ["met5", 3073.38, 1724.48], ["met5", 10.92, 1751.68], ["met5", 3073.38, 1751.68], ["met5", 10.92, 1778.88], ["met5", 3073.38, 1778.88], ["met5", 10.92, 1806.08], ["met5", 3073.38, 1806.08], ["met5", 10.92, 1833.28], ["met5", 3073.38, 1833.28], ["met5", 10.92, 1860.48], ["met5", 3073.38, 1860.48], ["met5", 10.92, 1887.68], ["met5", 3073.38, 1887.68], ["met5", 10.92, 1914.88], ["met5", 3073.38, 1914.88], ["met5", 10.92, 1942.08], ["met5", 3073.38, 1942.08], ["met5", 10.92, 1969.28], ["met5", 3073.38, 1969.28], ["met5", 10.92, 1996.48], ["met5", 3073.38, 1996.48], ["met5", 10.92, 2023.68], ["met5", 3073.38, 2023.68], ["met5", 10.92, 2050.88], ["met5", 3073.38, 2050.88]]
-sources.VSS = [["met5", 10.92, 24.48], ["met5", 3073.38, 24.48], ["met5", 10.92, 51.68], ["met5", 3073.38, 51.68], ["met5", 10.92, 78.88], ["met5", 3073.38, 78.88], ["met5", 10.92, 106.08], ["met5", 3073.38, 106.08], ["met5", 10.92, 133.28], ["met5", 3073.38, 133.28], ["met5", 10.92, 160.48], ["met5", 3073.38, 160.48], ["met5", 10.92, 187.68], ["met5", 3073.38, 187.68], ["met5", 10.92, 214.88], ["met5", 3073.38, 214.88], ["met5", 10.92, 242.08], ["met5", 3073.38, 242.08], ["met5", 10.92, 269.28], ["met5", 3073.38, 269.28], ["met5", 10.92, 296.48], ["met5", 3073.38, 296.48], ["met5", 10.92, 323.68], ["met5", 3073.38, 323.68], ["met5", 10.92, 350.88], ["met5", 3073.38, 350.88], ["met5", 10.92, 378.08], ["met5", 3073.38, 378.08], ["met5", 10.92, 405.28], ["met5", 3073.38, 405.28], ["met5", 10.92, 432.48], ["met5", 3073.38, 432.48], ["met5", 10.92, 459.68], ["met5", 3073.38, 459.68], ["met5", 10.92, 486.88], ["met5", 3073.38, 486.88], ["met5", 10.92, 514.08], ["met5", 3073.38, 514.08], ["met5", 10.92, 541.28], ["met5", 3073.38, 541.28], ["met5", 10.92, 568.48], ["met5", 3073.38, 568.48], ["met5", 10.92, 595.68], ["met5", 3073.38, 595.68], ["met5", 10.92, 622.88], ["met5", 3073.38, 622.88], ["met5", 10.92, 650.08], ["met5", 3073.38, 650.08], ["met5", 10.92, 677.28], ["met5", 3073.38, 677.28], ["met5", 10.92, 704.48], ["met5", 3073.38, 704.48], ["met5", 10.92, 731.68], ["met5", 3073.38, 731.68], ["met5", 10.92, 758.88], ["met5", 3073.38, 758.88], ["met5", 10.92, 786.08], ["met5", 3073.38, 786.08], ["met5", 10.92, 813.28], ["met5", 3073.38, 813.28], ["met5", 10.92, 840.48], ["met5", 3073.38, 840.48], ["met5", 10.92, 867.68], ["met5", 3073.38, 867.68], ["met5", 10.92, 894.88], ["met5", 3073.38, 894.88], ["met5", 10.92, 922.08], ["met5", 3073.38, 922.08], ["met5", 10.92, 949.28], ["met5", 3073.38, 949.28], ["met5", 10.92, 976.48], ["met5", 3073.38, 976.48], ["met5", 10.92, 1003.68], ["met5", 3073.38, 1003.68], ["met5", 10.92, 1030.88], ["met5", 3073.38, 1030.88], ["met5", 10.92, 1058.08], ["met5", 3073.38, 1058.08], ["met5", 10.92, 1085.28], ["met5", 3073.38, 1085.28], ["met5", 10.92, 1112.48], ["met5", 3073.38, 1112.48], ["met5", 10.92, 1139.68], ["met5", 3073.38, 1139.68], ["met5", 10.92, 1166.88], ["met5", 3073.38, 1166.88], ["met5", 10.92, 1194.08], ["met5", 3073.38, 1194.08], ["met5", 10.92, 1221.28], ["met5", 3073.38, 1221.28], ["met5", 10.92, 1248.48], ["met5", 3073.38, 1248.48], ["met5", 10.92, 1275.68], ["met5", 3073.38, 1275.68], ["met5", 10.92, 1302.88], ["met5", 3073.38, 1302.88], ["met5", 10.92, 1330.08], ["met5", 3073.38, 1330.08], ["met5", 10.92, 1357.28], ["met5", 3073.38, 1357.28], ["met5", 10.92, 1384.48], ["met5", 3073.38, 1384.48], ["met5", 10.92, 1411.68], ["met5", 3073.38, 1411.68], ["met5", 10.92, 1438.88], ["met5", 3073.38, 1438.88], ["met5", 10.92, 1466.08], ["met5", 3073.38, 1466.08], ["met5", 10.92, 1493.28], ["met5", 3073.38, 1493.28], ["met5", 10.92, 1520.48], ["met5", 3073.38, 1520.48], ["met5", 10.92, 1547.68], ["met5", 3073.38, 1547.68], ["met5", 10.92, 1574.88], ["met5", 3073.38, 1574.88], ["met5", 10.92, 1602.08], ["met5", 3073.38, 1602.08], ["met5", 10.92, 1629.28], ["met5", 3073.38, 1629.28], ["met5", 10.92, 1656.48], ["met5", 3073.38, 1656.48], ["met5", 10.92, 1683.68], ["met5", 3073.38, 1683.68], ["met5", 10.92, 1710.88], ["met5", 3073.38, 1710.88], ["met5", 10.92, 1738.08], ["met5", 3073.38, 1738.08], ["met5", 10.92, 1765.28], ["met5", 3073.38, 1765.28], ["met5", 10.92, 1792.48], ["met5", 3073.38, 1792.48], ["met5", 10.92, 1819.68], ["met5", 3073.38, 1819.68], ["met5", 10.92, 1846.88], ["met5", 3073.38, 1846.88], ["met5", 10.92, 1874.08], ["met5", 3073.38, 1874.08], ["met5", 10.92, 1901.28], ["met5", 3073.38, 1901.28], ["met5", 10.92, 1928.48], ["met5", 3073.38, 1928.48], ["met5", 10.92, 1955.68], ["met5", 3073.38, 1955.68], ["met5", 10.92, 1982.88], ["met5", 3073.38, 1982.88], ["met5", 10.92, 2010.08], ["met5", 3073.38, 2010.08], ["met5", 10.92, 2037.28], ["met5", 3073.38, 2037.28]]
+sources.VDD = [["met5", 20.00, 38.08], ["met5", 3050.00, 38.08], ["met5", 20.00, 65.28], ["met5", 3050.00, 65.28], ["met5", 20.00, 92.48], ["met5", 3050.00, 92.48], ["met5", 20.00, 119.68], ["met5", 3050.00, 119.68], ["met5", 20.00, 146.88], ["met5", 3050.00, 146.88], ["met5", 20.00, 174.08], ["met5", 3050.00, 174.08], ["met5", 20.00, 201.28], ["met5", 3050.00, 201.28], ["met5", 20.00, 228.48], ["met5", 3050.00, 228.48], ["met5", 20.00, 255.68], ["met5", 3050.00, 255.68], ["met5", 20.00, 282.88], ["met5", 3050.00, 282.88], ["met5", 20.00, 310.08], ["met5", 3050.00, 310.08], ["met5", 20.00, 337.28], ["met5", 3050.00, 337.28], ["met5", 20.00, 364.48], ["met5", 3050.00, 364.48], ["met5", 20.00, 391.68], ["met5", 3050.00, 391.68], ["met5", 20.00, 418.88], ["met5", 3050.00, 418.88], ["met5", 20.00, 446.08], ["met5", 3050.00, 446.08], ["met5", 20.00, 473.28], ["met5", 3050.00, 473.28], ["met5", 20.00, 500.48], ["met5", 3050.00, 500.48], ["met5", 20.00, 527.68], ["met5", 3050.00, 527.68], ["met5", 20.00, 554.88], ["met5", 3050.00, 554.88], ["met5", 20.00, 582.08], ["met5", 3050.00, 582.08], ["met5", 20.00, 609.28], ["met5", 3050.00, 609.28], ["met5", 20.00, 636.48], ["met5", 3050.00, 636.48], ["met5", 20.00, 663.68], ["met5", 3050.00, 663.68], ["met5", 20.00, 690.88], ["met5", 3050.00, 690.88], ["met5", 20.00, 718.08], ["met5", 3050.00, 718.08], ["met5", 20.00, 745.28], ["met5", 3050.00, 745.28], ["met5", 20.00, 772.48], ["met5", 3050.00, 772.48], ["met5", 20.00, 799.68], ["met5", 3050.00, 799.68], ["met5", 20.00, 826.88], ["met5", 3050.00, 826.88], ["met5", 20.00, 854.08], ["met5", 3050.00, 854.08], ["met5", 20.00, 881.28], ["met5", 3050.00, 881.28], ["met5", 20.00, 908.48], ["met5", 3050.00, 908.48], ["met5", 20.00, 935.68], ["met5", 3050.00, 935.68], ["met5", 20.00, 962.88], ["met5", 3050.00, 962.88], ["met5", 20.00, 990.08], ["met5", 3050.00, 990.08], ["met5", 20.00, 1017.28], ["met5", 3050.00, 1017.28], ["met5", 20.00, 1044.48], ["met5", 3050.00, 1044.48], ["met5", 20.00, 1071.68], ["met5", 3050.00, 1071.68], ["met5", 20.00, 1098.88], ["met5", 3050.00, 1098.88], ["met5", 20.00, 1126.08], ["met5", 3050.00, 1126.08], ["met5", 20.00, 1153.28], ["met5", 3050.00, 1153.28], ["met5", 20.00, 1180.48], ["met5", 3050.00, 1180.48], ["met5", 20.00, 1207.68], ["met5", 3050.00, 1207.68], ["met5", 20.00, 1234.88], ["met5", 3050.00, 1234.88], ["met5", 20.00, 1262.08], ["met5", 3050.00, 1262.08], ["met5", 20.00, 1289.28], ["met5", 3050.00, 1289.28], ["met5", 20.00, 1316.48], ["met5", 3050.00, 1316.48], ["met5", 20.00, 1343.68], ["met5", 3050.00, 1343.68], ["met5", 20.00, 1370.88], ["met5", 3050.00, 1370.88], ["met5", 20.00, 1398.08], ["met5", 3050.00, 1398.08], ["met5", 20.00, 1425.28], ["met5", 3050.00, 1425.28], ["met5", 20.00, 1452.48], ["met5", 3050.00, 1452.48], ["met5", 20.00, 1479.68], ["met5", 3050.00, 1479.68], ["met5", 20.00, 1506.88], ["met5", 3050.00, 1506.88], ["met5", 20.00, 1534.08], ["met5", 3050.00, 1534.08], ["met5", 20.00, 1561.28], ["met5", 3050.00, 1561.28], ["met5", 20.00, 1588.48], ["met5", 3050.00, 1588.48], ["met5", 20.00, 1615.68], ["met5", 3050.00, 1615.68], ["met5", 20.00, 1642.88], ["met5", 3050.00, 1642.88], ["met5", 20.00, 1670.08], ["met5", 3050.00, 1670.08], ["met5", 20.00, 1697.28], ["met5", 3050.00, 1697.28], ["met5", 20.00, 1724.48], ["met5", 3050.00, 1724.48], ["met5", 20.00, 1751.68], ["met5", 3050.00, 1751.68], ["met5", 20.00, 1778.88], ["met5", 3050.00, 1778.88], ["met5", 20.00, 1806.08], ["met5", 3050.00, 1806.08], ["met5", 20.00, 1833.28], ["met5", 3050.00, 1833.28], ["met5", 20.00, 1860.48], ["met5", 3050.00, 1860.48], ["met5", 20.00, 1887.68], ["met5", 3050.00, 1887.68], ["met5", 20.00, 1914.88], ["met5", 3050.00, 1914.88], ["met5", 20.00, 1942.08], ["met5", 3050.00, 1942.08], ["met5", 20.00, 1969.28], ["met5", 3050.00, 1969.28], ["met5", 20.00, 1996.48], ["met5", 3050.00, 1996.48], ["met5", 20.00, 2023.68], ["met5", 3050.00, 2023.68], ["met5", 20.00, 2050.88], ["met5", 3050.00, 2050.88]]
+sources.VSS = [["met5", 20.00, 24.48], ["met5", 3050.00, 24.48], ["met5", 20.00, 51.68], ["met5", 3050.00, 51.68], ["met5", 20.00, 78.88], ["met5", 3050.00, 78.88], ["met5", 20.00, 106.08], ["met5", 3050.00, 106.08], ["met5", 20.00, 133.28], ["met5", 3050.00, 133.28], ["met5", 20.00, 160.48], ["met5", 3050.00, 160.48], ["met5", 20.00, 187.68], ["met5", 3050.00, 187.68], ["met5", 20.00, 214.88], ["met5", 3050.00, 214.88], ["met5", 20.00, 242.08], ["met5", 3050.00, 242.08], ["met5", 20.00, 269.28], ["met5", 3050.00, 269.28], ["met5", 20.00, 296.48], ["met5", 3050.00, 296.48], ["met5", 20.00, 323.68], ["met5", 3050.00, 323.68], ["met5", 20.00, 350.88], ["met5", 3050.00, 350.88], ["met5", 20.00, 378.08], ["met5", 3050.00, 378.08], ["met5", 20.00, 405.28], ["met5", 3050.00, 405.28], ["met5", 20.00, 432.48], ["met5", 3050.00, 432.48], ["met5", 20.00, 459.68], ["met5", 3050.00, 459.68], ["met5", 20.00, 486.88], ["met5", 3050.00, 486.88], ["met5", 20.00, 514.08], ["met5", 3050.00, 514.08], ["met5", 20.00, 541.28], ["met5", 3050.00, 541.28], ["met5", 20.00, 568.48], ["met5", 3050.00, 568.48], ["met5", 20.00, 595.68], ["met5", 3050.00, 595.68], ["met5", 20.00, 622.88], ["met5", 3050.00, 622.88], ["met5", 20.00, 650.08], ["met5", 3050.00, 650.08], ["met5", 20.00, 677.28], ["met5", 3050.00, 677.28], ["met5", 20.00, 704.48], ["met5", 3050.00, 704.48], ["met5", 20.00, 731.68], ["met5", 3050.00, 731.68], ["met5", 20.00, 758.88], ["met5", 3050.00, 758.88], ["met5", 20.00, 786.08], ["met5", 3050.00, 786.08], ["met5", 20.00, 813.28], ["met5", 3050.00, 813.28], ["met5", 20.00, 840.48], ["met5", 3050.00, 840.48], ["met5", 20.00, 867.68], ["met5", 3050.00, 867.68], ["met5", 20.00, 894.88], ["met5", 3050.00, 894.88], ["met5", 20.00, 922.08], ["met5", 3050.00, 922.08], ["met5", 20.00, 949.28], ["met5", 3050.00, 949.28], ["met5", 20.00, 976.48], ["met5", 3050.00, 976.48], ["met5", 20.00, 1003.68], ["met5", 3050.00, 1003.68], ["met5", 20.00, 1030.88], ["met5", 3050.00, 1030.88], ["met5", 20.00, 1058.08], ["met5", 3050.00, 1058.08], ["met5", 20.00, 1085.28], ["met5", 3050.00, 1085.28], ["met5", 20.00, 1112.48], ["met5", 3050.00, 1112.48], ["met5", 20.00, 1139.68], ["met5", 3050.00, 1139.68], ["met5", 20.00, 1166.88], ["met5", 3050.00, 1166.88], ["met5", 20.00, 1194.08], ["met5", 3050.00, 1194.08], ["met5", 20.00, 1221.28], ["met5", 3050.00, 1221.28], ["met5", 20.00, 1248.48], ["met5", 3050.00, 1248.48], ["met5", 20.00, 1275.68], ["met5", 3050.00, 1275.68], ["met5", 20.00, 1302.88], ["met5", 3050.00, 1302.88], ["met5", 20.00, 1330.08], ["met5", 3050.00, 1330.08], ["met5", 20.00, 1357.28], ["met5", 3050.00, 1357.28], ["met5", 20.00, 1384.48], ["met5", 3050.00, 1384.48], ["met5", 20.00, 1411.68], ["met5", 3050.00, 1411.68], ["met5", 20.00, 1438.88], ["met5", 3050.00, 1438.88], ["met5", 20.00, 1466.08], ["met5", 3050.00, 1466.08], ["met5", 20.00, 1493.28], ["met5", 3050.00, 1493.28], ["met5", 20.00, 1520.48], ["met5", 3050.00, 1520.48], ["met5", 20.00, 1547.68], ["met5", 3050.00, 1547.68], ["met5", 20.00, 1574.88], ["met5", 3050.00, 1574.88], ["met5", 20.00, 1602.08], ["met5", 3050.00, 1602.08], ["met5", 20.00, 1629.28], ["met5", 3050.00, 1629.28], ["met5", 20.00, 1656.48], ["met5", 3050.00, 1656.48], ["met5", 20.00, 1683.68], ["met5", 3050.00, 1683.68], ["met5", 20.00, 1710.88], ["met5", 3050.00, 1710.88], ["met5", 20.00, 1738.08], ["met5", 3050.00, 1738.08], ["met5", 20.00, 1765.28], ["met5", 3050.00, 1765.28], ["met5", 20.00, 1792.48], ["met5", 3050.00, 1792.48], ["met5", 20.00, 1819.68], ["met5", 3050.00, 1819.68], ["met5", 20.00, 1846.88], ["met5", 3050.00, 1846.88], ["met5", 20.00, 1874.08], ["met5", 3050.00, 1874.08], ["met5", 20.00, 1901.28], ["met5", 3050.00, 1901.28], ["met5", 20.00, 1928.48], ["met5", 3050.00, 1928.48], ["met5", 20.00, 1955.68], ["met5", 3050.00, 1955.68], ["met5", 20.00, 1982.88], ["met5", 3050.00, 1982.88], ["met5", 20.00, 2010.08], ["met5", 3050.00, 2010.08], ["met5", 20.00, 2037.28], ["met5", 3050.00, 2037.28]]

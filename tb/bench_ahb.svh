@@ -162,6 +162,9 @@
     end
     if (address == 16'h0020)
       mask = mask & 32'hFFFF_FFFE;
+    if (cam_images_started - 1 > last_finished_image && address >= 16'h0020 && address <= 16'h002C
+        && ((rdata ^ model.read_before_image(address)) & mask) == 0)
+      return;
     if (model.resolve_count(address, rdata & mask))
       return;
     if (((rdata ^ expected) & mask) != 0)
@@ -210,7 +213,6 @@
   // Background traffic for the reset runs: reads, and weight writes that keep each word's value.
   bit          traffic_on = 0;
   int          traffic_errors = 0;
-  int          traffic_done = 0;
 
   task automatic ahb_traffic();
     logic [15:0] address;
@@ -241,7 +243,6 @@
         end else if (!write) begin
           check_read_data(address, rdata, 32'hFFFF_FFFF);
         end
-        traffic_done++;
       end
       repeat (random_range(0, 3))
         @(posedge hclk);

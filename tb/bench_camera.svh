@@ -21,10 +21,7 @@
   int          cam_current_image = -1;
   int          cam_beat_index = 0;
   int          cam_current_grid_last = -1;
-  longint      cam_beats_accepted = 0;
   int          cam_grid_last_count = 0;
-  realtime     cam_grid_last_time = 0.0;
-  realtime     cam_sof_time = 0.0;
 
   bit          stall_count_enable = 0;
   bit          stall_counting = 0;
@@ -68,7 +65,6 @@
   endfunction
 
   function automatic void cam_beat_accepted(logic [83:0] beat);
-    cam_beats_accepted++;
     if (beat[64]) begin
       image_record record;
       if (image_records.size() == 0)
@@ -77,7 +73,6 @@
       cam_current_image = cam_images_started;
       cam_images_started++;
       cam_beat_index = 0;
-      cam_sof_time = $realtime;
       cam_current_grid_last = image_started(record, cam_current_image);
     end else begin
       cam_beat_index++;
@@ -86,7 +81,6 @@
       if (flag_ready_mode == 0)
         grid_last_edge[cam_current_image] = core_edge_count;
       cam_grid_last_count++;
-      cam_grid_last_time = $realtime;
     end
   endfunction
 

@@ -38,9 +38,7 @@
   // pin times, written by the tasks that drive the resets
   realtime     core_fall_time = -1.0;
   realtime     core_rise_time = -1.0;
-  realtime     cam_fall_time = -1.0;
   realtime     cam_rise_time = -1.0;
-  realtime     ahb_fall_time = -1.0;
   realtime     ahb_rise_time = -1.0;
 
   // core reset as clk_core sees it; the logic leaves reset 9 edges after the rise

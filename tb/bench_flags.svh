@@ -26,7 +26,6 @@
 
   // row 15 latency, from the clk_core edge count when the grid's last pixel was taken
   longint      grid_last_edge [int];
-  bit          latency_check = 1;
   int          latency_limit = 40;
   int          latency_max = 0;
   int          latency_images = 0;
@@ -112,7 +111,7 @@
               latency_images++;
               if (latency > latency_max)
                 latency_max = latency;
-              if (latency_check && latency > latency_limit)
+              if (latency > latency_limit)
                 fail($sformatf("row 15 of image %0d left %0d clk_core edges after the grid's last pixel, limit %0d",
                                expected.image_index, latency, latency_limit));
             end

@@ -20,6 +20,7 @@
   localparam realtime AHB_RESET_NS  = 150.0;
 
   bit          core_clear_cut = 0;
+  int          ahb_transfers_base = 0;
 
   // Histogram counts of an image still being decided may or may not land.
   function automatic void histograms_uncertain();
@@ -60,7 +61,6 @@
 
   task automatic cam_reset_pulse(input realtime length);
     checks_armed = 1;
-    cam_fall_time = $realtime;
     rst_cam_n = 1'b0;
     case_pristine = 0;
     histograms_uncertain();
@@ -73,7 +73,6 @@
 
   task automatic ahb_reset_pulse(input realtime length);
     checks_armed = 1;
-    ahb_fall_time = $realtime;
     hresetn = 1'b0;
     ahb_transfers_base = ahb_transfers;
     #(length);
@@ -156,8 +155,6 @@
   endtask
 
   // AHB transfers since the last hresetn or core reset, to the given parity
-  int          ahb_transfers_base = 0;
-
   task automatic pad_transfers(input int parity);
     while ((ahb_transfers - ahb_transfers_base) % 2 != parity)
       ahb_read_model(REG_ID);
@@ -608,7 +605,8 @@
       model.ahb_write(REG_PIXEL, value);
       okay_time = ahb_done_time;
       ahb_read_model(REG_PIXEL);
-      wait ($realtime > okay_time + 1200.0);
+      if ($realtime < okay_time + 1200.0)
+        #(okay_time + 1200.0 - $realtime);
       wait_cam_ready();
       stream_segment(0, 0);
       wait_flags_idle(20000.0);
@@ -965,7 +963,8 @@
 
   task automatic test_valley();
     logic [31:0] saved_min;
-    logic [31:0] rdata;
+    logic [31:0] saved_grid;
+    logic [31:0] saved_pixel;
     power_on();
     case_load("valley_drift");
     case_exec(STOP_MARK1);
@@ -996,15 +995,26 @@
     expect_response(1, REG_HIST_SHIFT, 32'd20, 3'd2, HTRANS_NONSEQ);
     read_all_histograms();
 
-    // a clear inside an image drops the counts of the sites decided while it ran
+    // GRID and PIXEL written during an image leave it as its cam_sof found them
     case_pristine = 0;
+    saved_grid = model.ahb_read(REG_GRID);
+    saved_pixel = model.ahb_read(REG_PIXEL);
+    stream_segment(0, 0);
+    wait_image_beat(cam_images_started, 100);
+    ahb_write_model(REG_GRID, 32'h0000_0304);
+    ahb_write_model(REG_PIXEL, {12'b0, 4'd1, 16'd9});
+    wait_flags_idle(20000.0);
+    ahb_write_model(REG_GRID, saved_grid);
+    ahb_write_model(REG_PIXEL, saved_pixel);
+    #1200.0;
+
+    // a clear inside an image drops the counts of the sites decided while it ran
     stream_segment(0, 0);
     stream_segment(1, 0);
     wait_image_beat(cam_images_started, 500);
     ahb_write_model(REG_HIST_CLEAR, 32'h0);
     model.clear_during_last_image();
     wait_flags_idle(20000.0);
-    ahb_read_value(REG_STATUS, rdata);
     read_all_histograms();
     expect_counters();
   endtask

@@ -35,13 +35,18 @@ class scl_model;
   bit          unknown [256];
   int          counts_before_image [256][16];
 
+  // image-level state before the last image, which the block shows until it finishes that image
+  int          image_count_before;
+  int          closed_count_before;
+  int          nofirst_count_before;
+  bit          first_valid_before;
+
   // results of the last image
   logic [63:0] words [16];
   logic        word_image;
   bit          closed;
   int          grid_last_beat;
   int          update_bin [256];
-  bit          halved [256];
 
   function new();
     for (int s = 0; s < 256; s++) begin
@@ -171,6 +176,17 @@ class scl_model;
     endcase
   endfunction
 
+  // counters and STATUS as they were before the last image
+  function automatic logic [31:0] read_before_image(logic [15:0] address);
+    case (address)
+      16'h0020: return {30'b0, first_valid_before, 1'b0};
+      16'h0024: return image_count_before;
+      16'h0028: return closed_count_before;
+      16'h002C: return nofirst_count_before;
+      default: return ahb_read(address);
+    endcase
+  endfunction
+
   // alternative histogram word of a site, when it has one
   function automatic logic [31:0] alt_read(logic [15:0] address);
     int s;
@@ -241,24 +257,23 @@ class scl_model;
     return (b > 15) ? 15 : int'(b);
   endfunction
 
-  // A bin at 255 stays there and the site's counts are halved before its next update.
-  function automatic bit add_count(int s, int b, bit alternative);
+  // A bin at 255 stays there and the site's bins are halved before its next update.
+  function automatic void add_count(int s, int b, bit alternative);
     if (alternative) begin
       if (alt_counts[s][b] == 255) begin
         for (int i = 0; i < 16; i++)
           alt_counts[s][i] = alt_counts[s][i] >> 1;
-        return 1;
+        return;
       end
       alt_counts[s][b] = alt_counts[s][b] + 1;
-      return 0;
+      return;
     end
     if (counts[s][b] == 255) begin
       for (int i = 0; i < 16; i++)
         counts[s][i] = counts[s][i] >> 1;
-      return 1;
+      return;
     end
     counts[s][b] = counts[s][b] + 1;
-    return 0;
   endfunction
 
   function automatic bit site_changed(int s);
@@ -293,6 +308,10 @@ class scl_model;
     gy = grid_y;
     dark = dark_offset;
     shift = pixel_shift;
+    image_count_before = image_count;
+    closed_count_before = closed_count;
+    nofirst_count_before = nofirst_count;
+    first_valid_before = first_valid;
     second = beats[0][66];
     word_image = second;
     grid_last_beat = -1;
@@ -376,7 +395,6 @@ class scl_model;
         logic [3:0] nibble;
         s = 16 * r + c;
         update_bin[s] = -1;
-        halved[s] = 0;
         occupied[s] = 0;
         final_site = raw_ok[r][c] && (r == 0 || raw_ok[r-1][c]) && (r == 15 || raw_ok[r+1][c])
                      && (c == 0 || raw_ok[r][c-1]) && (c == 15 || raw_ok[r][c+1]);
@@ -416,9 +434,9 @@ class scl_model;
           any_decided = 1;
           if (site_word[s][31]) begin
             update_bin[s] = bin_of(score);
-            halved[s] = add_count(s, update_bin[s], 0);
+            add_count(s, update_bin[s], 0);
             if (alt_valid[s])
-              void'(add_count(s, update_bin[s], 1));
+              add_count(s, update_bin[s], 1);
           end
         end
         word[4*c +: 4] = nibble;
@@ -469,14 +487,6 @@ class scl_model;
         alt_valid[s] = 1;
       end
     end
-  endfunction
-
-  // Pick the candidate that the block showed, once every word of the site was read.
-  function automatic void settle_site(int s, bit use_alt);
-    if (use_alt)
-      for (int b = 0; b < 16; b++)
-        counts[s][b] = alt_counts[s][b];
-    alt_valid[s] = 0;
   endfunction
 
   // valley search on one site; returns 1 when it writes

@@ -244,10 +244,14 @@ module scl_decision (
     for (int parity = 0; parity < 2; parity++) begin
       merged_data[parity] = buffer_data[parity];
       merged_mask[parity] = buffer_mask[parity];
-      for (int port = 0; port < 2; port++) begin
-        if (e_valid[port] && e_site[port][4] == parity[0]) begin
-          merged_data[parity][4*e_site[port][3:0] +: 4] = e_nibble[port];
-          merged_mask[parity][e_site[port][3:0]] = 1'b1;
+      // Nibbles go in through a compare on each column, because the reference reader turns a
+      // part-select written at a variable offset into a shift that the simulator gets wrong.
+      for (int column = 0; column < 16; column++) begin
+        for (int port = 0; port < 2; port++) begin
+          if (e_valid[port] && e_site[port][4] == parity[0] && e_site[port][3:0] == 4'(column)) begin
+            merged_data[parity][4*column +: 4] = e_nibble[port];
+            merged_mask[parity][column] = 1'b1;
+          end
         end
       end
     end

@@ -86,6 +86,11 @@
       @(posedge hclk);
   endtask
 
+  task automatic wait_until(input realtime time_ns);
+    if ($realtime < time_ns)
+      #(time_ns - $realtime);
+  endtask
+
   task automatic wait_cam_ready();
     realtime start;
     start = $realtime;
@@ -605,8 +610,7 @@
       model.ahb_write(REG_PIXEL, value);
       okay_time = ahb_done_time;
       ahb_read_model(REG_PIXEL);
-      if ($realtime < okay_time + 1200.0)
-        #(okay_time + 1200.0 - $realtime);
+      wait_until(okay_time + 1200.0);
       wait_cam_ready();
       stream_segment(0, 0);
       wait_flags_idle(20000.0);
@@ -782,14 +786,14 @@
     ahb_read_value(REG_STATUS, rdata);
     if (!rdata[0])
       fail("STATUS.hist_busy low right after a clear was started");
-    #(okay_time + 3000.0 - $realtime);
+    wait_until(okay_time + 3000.0);
     ahb_write_model(REG_HIST_CLEAR, 32'h0);
     okay_time = ahb_done_time;
-    #(okay_time + 512.0 * period_ns - 400.0 - $realtime);
+    wait_until(okay_time + 512.0 * period_ns - 400.0);
     ahb_read_value(REG_STATUS, rdata);
     if (!rdata[0])
       fail("STATUS.hist_busy fell before 512 clk_core cycles of a restarted clear");
-    #(okay_time + 512.0 * period_ns + 600.0 - $realtime);
+    wait_until(okay_time + 512.0 * period_ns + 600.0);
     ahb_read_value(REG_STATUS, rdata);
     if (rdata[0])
       fail("STATUS.hist_busy still high well after 512 clk_core cycles");

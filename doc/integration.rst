@@ -120,7 +120,9 @@ chip routes no signals over it.
 The block's static IR drop is limited to 3% on each rail, measured from its
 met5 pins, with each SRAM taken at 6 mW. The chip's own drop down to those
 pins adds to it and must fit in the chip's share of the supply budget. The
-block's total power is not measured yet.
+block's power on the workload run is about 117 mW at the typical corner, of
+which the nine SRAMs take 83 mW (sign-off's estimate, since the SRAMs have
+typical views only), and its static drop is 0.36% (run r04).
 
 Scan
 ----
@@ -148,7 +150,7 @@ Scan
 Shift runs with ``scan_en`` and ``scan_mode`` high at 25 MHz on all three
 clock ports, with 8.0 ns input and output budgets on every port. The eight
 chains have near-equal length, with lockup latches where a chain changes clock
-domain. The chain length is not measured yet. Shift is the only test mode that
+domain. The chains hold 1,207 or 1,208 flops each. Shift is the only test mode that
 is timed. The chains exist only in the layout, so ``scan_out`` is 0 in the RTL
 and a chip simulation with the RTL sees no chains. The macros are not in the
 chains. The weights and the site table can be written and read back over AHB,

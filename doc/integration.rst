@@ -120,9 +120,9 @@ chip routes no signals over it.
 The block's static IR drop is limited to 3% on each rail, measured from its
 met5 pins, with each SRAM taken at 6 mW. The chip's own drop down to those
 pins adds to it and must fit in the chip's share of the supply budget. The
-block's power on the workload run is about 117 mW at the typical corner, of
+block's power on the workload run is about 124 mW at the typical corner, of
 which the nine SRAMs take 83 mW (sign-off's estimate, since the SRAMs have
-typical views only), and its static drop is 0.36% (run r04).
+typical views only), and its static drop is 0.36% (run r06).
 
 Scan
 ----

@@ -59,3 +59,23 @@ where the sign-off column names a run.
      - 1 (npc.2)
      - 46.2% of 6.26 mm2, 36,903 cells
      - r04_first_signoff.rst
+   * - r05
+     - da757e7
+     - GDS, correlation of the pre-route stages
+     - +0.675 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - not run
+     - 46.3%
+     - r05_correlation.rst
+   * - r06
+     - 436dfb7
+     - GDS, whole sign-off run in both modes
+     - +0.569
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 46.2% of 6.26 mm2, 39,001 cells
+     - r06_signoff.rst

@@ -26,6 +26,39 @@ coverage 98.4% of lines and 97.7% of branches, static drop 0.36%, power
 124 mW on the workload at the typical corner (83 mW of it the
 SRAMs, an estimate from their typical views), no DRC marker.
 
+Excerpt of the sign-off report (verdict lines)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        5 of 5 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  mutants      1 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF OPEN himalia_scl (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
 The changes since r04, each from a failing check:
 
 .. list-table::

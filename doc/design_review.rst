@@ -177,7 +177,8 @@ the finding.
      - serious
      - A clear or a write of ``HIST_BASE`` or ``HIST_SHIFT`` abandons the
        site in progress, and the search waits for the clear to end.
-     - ``+test=valley``
+     - ``+test=valley`` runs clears with the search on, but no run yet
+       places a clear inside one site's reads (open)
    * - R2-6
      - A closed image cannot leave the histograms untouched, because the 160
        scores of rows 0 to 9 have already left the queue. Keeping the rule

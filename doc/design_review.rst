@@ -177,7 +177,7 @@ the finding.
      - serious
      - A clear or a write of ``HIST_BASE`` or ``HIST_SHIFT`` abandons the
        site in progress, and the search waits for the clear to end.
-     - ``+test=valley`` runs clears with the search on, but no run yet
+     - ``+test=valley`` covers clears and the search, but no run yet
        places a clear inside one site's reads (open)
    * - R2-6
      - A closed image cannot leave the histograms untouched, because the 160

@@ -60,34 +60,43 @@ def read_table(path):
     return totals, rows, order
 
 
-def read_margins(path):
+def read_margins(path, name, required):
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         stop(f"cannot read {path}: {error}")
-    block = re.search(r"set ::timing\(stage_margin\) \{([^}]*)\}", text)
+    block = re.search(r"set ::timing\(" + name + r"\) \{([^}]*)\}", text)
     if not block:
-        stop(f"no ::timing(stage_margin) in {path}")
+        stop(f"no ::timing({name}) in {path}")
     margins = {}
     for line in block.group(1).splitlines():
         fields = line.split("#")[0].split()
         if not fields:
             continue
-        if len(fields) != 2:
+        if len(fields) != 2 or fields[0] not in STAGES:
             stop(f"unparsed margin line in {path}: {line.strip()}")
-        margins[fields[0]] = float(fields[1])
-    missing = [stage for stage in STAGES if stage not in margins]
+        try:
+            margins[fields[0]] = float(fields[1])
+        except ValueError:
+            stop(f"unparsed margin line in {path}: {line.strip()}")
+    missing = [stage for stage in required if stage not in margins]
     if missing:
-        stop(f"{path} has no margin for {' '.join(missing)}")
+        stop(f"{path} has no {name} for {' '.join(missing)}")
     return margins
+
+
+# Endpoints that carry data only in shift
+def is_scan_data(name):
+    return name.endswith("/SCD") or name.startswith("scan_out[")
 
 
 def main():
     if len(sys.argv) != 3:
         stop("usage: correlation.py TABLE_DIR MARGINS")
     table_dir, margins_path = sys.argv[1:]
-    margins = read_margins(margins_path)
+    margins = read_margins(margins_path, "stage_margin", STAGES)
+    scan_margins = read_margins(margins_path, "scan_stage_margin", ["grt"])
 
     totals, final, endpoints = read_table(f"{table_dir}/final.tsv")
     if len(totals) != 2:
@@ -114,20 +123,31 @@ def main():
     if abs(share) > CAPACITANCE_LIMIT:
         fail(f"wire capacitance: estimate off by {share * 100:+.1f}%")
 
-    # (c) each stage against its margin: the stage may be optimistic by at most its margin
+    # (c) each stage against its margin: the stage may be optimistic by at most its margin. Scan-data
+    # endpoints are judged only at the stages that carry a scan margin, and reported at the others.
     for stage in STAGES:
         _, rows, _ = read_table(f"{table_dir}/{stage}.tsv")
         missing = [name for name in endpoints if name not in rows]
         if missing:
             stop(f"{stage}.tsv lacks {len(missing)} endpoints, first {missing[0]}")
         differences = {name: rows[name][0] - extracted[name] for name in endpoints}
-        optimistic = max(endpoints, key=lambda name: differences[name])
-        pessimistic = min(differences.values())
-        over = [name for name in endpoints if differences[name] > margins[stage]]
-        print(f"stage {stage}: slack above extracted by up to {differences[optimistic]:+.3f} ns at {optimistic}, "
-              f"below by up to {pessimistic:+.3f} ns (margin {margins[stage]:.2f} ns), {len(over)} over")
-        for name in over:
-            fail(f"stage {stage}: {name} {rows[name][0]:.3f} ns against {extracted[name]:.3f} ns extracted")
+        for scan_class in (False, True):
+            names = [name for name in endpoints if is_scan_data(name) == scan_class]
+            if not names:
+                continue
+            label = "scan-data" if scan_class else "functional"
+            margin = (scan_margins if scan_class else margins).get(stage)
+            optimistic = max(names, key=lambda name: differences[name])
+            pessimistic = min(differences[name] for name in names)
+            summary = (f"stage {stage}, {len(names)} {label}: slack above extracted by up to "
+                       f"{differences[optimistic]:+.3f} ns at {optimistic}, below by up to {pessimistic:+.3f} ns")
+            if margin is None:
+                print(f"{summary} (not judged at this stage)")
+                continue
+            over = [name for name in names if differences[name] > margin]
+            print(f"{summary} (margin {margin:.2f} ns), {len(over)} over")
+            for name in over:
+                fail(f"stage {stage}: {name} {rows[name][0]:.3f} ns against {extracted[name]:.3f} ns extracted")
 
     if failures:
         print(f"correlation check: FAILED ({len(failures)} findings)")

@@ -185,7 +185,8 @@ endef
 correlation: $(call stage_db,final)
 	$(call correlate,$(CORRELATION_DIR),)
 
-# The bad case raises every fitted wire value by half; the check must fail with each expected finding.
+# The bad case raises every fitted wire value by half, and then judges the stages against margins far below
+# what they achieve; the check must fail with each expected finding.
 correlation-bad: $(call stage_db,final)
 	@if $(MAKE) --no-print-directory correlation-bad-run > /dev/null 2>&1; then \
 	    echo "correlation check passed the bad case"; exit 1; \
@@ -193,7 +194,13 @@ correlation-bad: $(call stage_db,final)
 	@status=0; while read -r expected; do \
 	    if grep -qF -- "$$expected" $(CORRELATION_DIR)_bad/result.log; then echo "detected: $$expected"; \
 	    else echo "missed: $$expected"; status=1; fi; \
-	done < tests/cases/correlation_bad/expected.txt; exit $$status
+	done < tests/cases/correlation_bad/expected.txt; \
+	python3 checks/correlation.py $(CORRELATION_DIR)_bad tests/cases/correlation_bad/stage_margins_tight.tcl \
+	    > $(CORRELATION_DIR)_bad/tight.log 2>&1 && { echo "correlation check passed the tight margins"; status=1; }; \
+	while read -r expected; do \
+	    if grep -qF -- "$$expected" $(CORRELATION_DIR)_bad/tight.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/correlation_bad/expected_stages.txt; exit $$status
 
 .PHONY: correlation-bad-run
 correlation-bad-run:

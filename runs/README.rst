@@ -79,3 +79,13 @@ where the sign-off column names a run.
      - 0
      - 46.2% of 6.26 mm2, 39,001 cells
      - r06_signoff.rst
+   * - r07
+     - 436dfb7 layout
+     - correlation by endpoint class, no new layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r07_stage_margins.rst

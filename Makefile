@@ -165,6 +165,7 @@ clean-flow:
 ci:
 	bash checks/ci.sh
 include flow/backend.mk
+include flow/handoff.mk
 
 #
 # Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks

@@ -25,6 +25,7 @@ step four_state make xcheck xcheck-bad
 step clock_tree make clock-check clock-check-bad
 step floorplan make floorplan-check floorplan-check-bad
 step correlation make correlation correlation-bad
+step handoff make handoff handoff-check handoff-check-bad
 
 echo
 for name in "${failures[@]}"; do

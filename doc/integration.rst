@@ -109,9 +109,10 @@ setup window of an edge can be seen one edge later, so a system that releases
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``. Inside, the standard
-cells' ``VPWR`` and ``VPB`` and the macros' ``vccd1`` connect to ``vccd1``,
-and ``VGND``, ``VNB`` and the macros' ``vssd1`` to ``vssd1``. The cell rails
+The block has one supply pair, ``VDD`` and ``VSS``, for the chip's 1.8 V core
+supply. Inside, the standard cells' ``VPWR`` and ``VPB`` and the macros'
+``vccd1`` connect to ``VDD``, and ``VGND``, ``VNB`` and the macros' ``vssd1``
+to ``VSS``. The cell rails
 are on met1, the block's straps on met4 (vertical) and met5 (horizontal). Met5
 is shared with the chip. The block's met5 straps are its supply pins, and the
 chip connects its grid to them. The block uses every layer up to met5, so the
@@ -159,27 +160,79 @@ and the histograms cleared and read.
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds every view from a clean checkout. None
-of them has been built yet.
+The block is handed to the chip as the views below. All of them are written
+from the routed database of the final stage, and they go to
+``build/handoff/``. ``make handoff`` builds them, and the layout before them,
+from a clean checkout in about two and a half minutes, of which the views take
+20 seconds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 22 48
 
-   * - view
+   * - file
+     - corner or mode
      - contents
-   * - GDS
-     - the routed block merged with the kit's cell and SRAM layouts
-   * - LEF
-     - outline, pins, met5 supply straps and obstructions on met1 to met4
-   * - Liberty
-     - the block's timing at the slow and fast corners, for both modes
-   * - netlist
-     - the routed Verilog netlist with its scan chains
-   * - SPEF
-     - the extracted parasitics of the routed block
-   * - SDC
-     - the block's constraints for the functional and scan shift modes
+   * - ``himalia_scl.gds``
+     -
+     - the routed block merged with the kit's cell and SRAM layouts, with
+       every pin shape on its drawing datatype (20) as well as on the pin
+       datatype (16)
+   * - ``himalia_scl.lef``
+     -
+     - outline, signal pins on met2 and met3, the met5 straps as the supply
+       pins, and obstructions over the whole die on every layer up to met5
+   * - ``himalia_scl_<corner>.lib``
+     - ``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+     - the block as one cell in functional mode: input setup and hold, clock
+       to output, clock tree delays, minimum periods, pin loads and limits
+   * - ``himalia_scl.v``
+     -
+     - the routed netlist with its scan chains and the supply connections of
+       every cell and SRAM, without fill and tap cells
+   * - ``himalia_scl_<corner>.spef``
+     - the same three corners
+     - the flow's own extraction, with the kit's max, nominal and min rules
+   * - ``himalia_scl_<mode>.sdc``
+     - ``func``, ``shift``
+     - the constraints of each mode as the block was closed, with propagated
+       clocks and the reference pins that the port budgets resolved to
 
-The kit has only typical timing views for the SRAM macros, so every figure
-in the Liberty view that involves them is an estimate.
+The supply pins are named ``VDD`` and ``VSS`` in every view. A top that is
+routed to the GDS reads only the drawing datatype on sky130, so a wire can
+stop short of a pin that is drawn on datatype 16 alone. That is why the pins
+are on both.
+
+Each Liberty view is written in a session that loads only its own corner's
+cell library, from ``constraints/func.sdc`` with the ``set_driving_cell``
+lines taken out at build time. A view written with other corners loaded can
+take another corner's clock latency or voltage, and a driving cell on the
+clock ports would be counted into every arc. Scan shift has no Liberty view.
+The chip times it on the netlist with the ``shift`` SDC and the SPEF.
+
+On the current layout ``flag_valid`` leaves the block 3.59 ns after
+``clk_core`` at ss, 1.98 ns at tt and 1.34 ns at ff, at the smallest load in
+the tables. The kit has only typical timing views for the SRAM macros, so
+every figure in the Liberty views that involves them is an estimate.
+
+``make handoff-check`` reads every view, fails on any file that it can't
+parse, and compares:
+
+* that every view is present and not empty,
+* the LEF pins, each Liberty view's pins and buses, the netlist ports and the
+  SPEF ports with the ports of ``rtl/himalia_scl.sv``, by name, direction
+  and bus width (the netlist also has the supply ports),
+* the LEF size, and the GDS outline, with the die of the final DEF,
+* each Liberty view's library name, ``nom_voltage`` and ``nom_temperature``
+  with its corner name, and its clock-to-output on every output with the
+  slower corners, which must be strictly larger,
+* the GDS pin shapes with their drawing copies, and the GDS pin labels with
+  the LEF pins,
+* the netlist for fill and tap cells and for supply connections,
+* the clocks and periods of each mode's SDC with ``constraints/<mode>.sdc``.
+
+A fast view with the slow view's clock-to-output is the sign of a view
+written with several corners loaded. ``make handoff-check-bad`` runs the
+check on a corrupted copy of the views (a renamed pin, the slow Liberty view
+over the fast one, a bus one bit short, a wider outline, an empty SPEF and a
+missing SDC, among others) and requires every expected finding.

@@ -1,0 +1,78 @@
+# Hand-off views of the routed block for chip integration, and their check
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+FINAL_DB := $(call stage_db,final)
+
+handoff_base := $(HANDOFF_DIR)/$(DESIGN_TOP)
+HANDOFF_VIEWS := $(handoff_base).gds $(handoff_base).lef $(handoff_base).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(handoff_base)_$(corner).lib $(handoff_base)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(handoff_base)_$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+# GDS
+$(handoff_base).gds: $(FINAL_GDS) flow/handoff_gds.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,handoff_gds,$(HANDOFF_PYTHON) flow/handoff_gds.py $(FINAL_GDS) $@ $(DESIGN_TOP) > $(LOGS)/handoff_gds.log 2>&1)
+	@tail -n 1 $(LOGS)/handoff_gds.log
+
+# Abstract, netlist and mode constraints
+$(handoff_base).lef $(handoff_base).v $(foreach mode,$(HANDOFF_MODES),$(handoff_base)_$(mode).sdc) &: \
+        $(FINAL_DB) flow/handoff_views.tcl $(BACKEND_COMMON)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,handoff_views,HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff_views.tcl,$(LOGS)/handoff_views.log))
+
+# Timing views
+# Each corner is written in a session of its own, from the functional constraints without their
+# set_driving_cell lines. A driving cell on the clock ports would add its delay to every arc of the view.
+HANDOFF_SDC := $(HANDOFF_WORK)/func_views.sdc
+$(HANDOFF_SDC): constraints/func.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
+
+# $(call handoff_corner,CORNER): the corner's Liberty view and a copy of its extraction
+define handoff_corner
+$(handoff_base)_$(1).spef: $(FINAL_DB)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN_TOP).$(firstword $(subst _, ,$(1))).spef $$@
+
+$(handoff_base)_$(1).lib: $(FINAL_DB) $(HANDOFF_SDC) flow/handoff_timing.tcl $(LAYOUT_COMMON) \
+        $(CELL_REF)/lib/sky130_fd_sc_hd__$(1).lib
+	@mkdir -p $(HANDOFF_DIR)
+	$$(call run_stage,handoff_$(1),HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) SDC_FILE=$(HANDOFF_SDC) \
+	    HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).$(firstword $(subst _, ,$(1))).spef \
+	    $$(call layout,flow/handoff_timing.tcl,$(LOGS)/handoff_$(1).log))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+#
+# Check of the views against each other, the RTL and the final DEF
+#
+handoff_check = $(HANDOFF_PYTHON) checks/handoff_check.py --views $(1) --top $(DESIGN_TOP) --rtl rtl/$(DESIGN_TOP).sv \
+    --def $(FINAL_DEF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+
+handoff-check: $(HANDOFF_VIEWS)
+	@$(call handoff_check,$(HANDOFF_DIR))
+
+# The check must fail on the committed bad case, with each expected finding.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+handoff-check-bad: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS)
+	@rm -rf $(HANDOFF_BAD) && cp -r $(HANDOFF_DIR) $(HANDOFF_BAD)
+	@$(HANDOFF_PYTHON) tests/cases/handoff_bad/corrupt.py $(HANDOFF_BAD) $(DESIGN_TOP) > $(LOGS)/handoff_corrupt.log 2>&1 || \
+	    { cat $(LOGS)/handoff_corrupt.log; echo "the bad case could not be made"; exit 1; }
+	@if $(call handoff_check,$(HANDOFF_BAD)) > $(LOGS)/handoff_check_bad.log 2>&1; then \
+	    echo "hand-off check passed the bad case"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(LOGS)/handoff_check_bad.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/handoff_bad/expected.txt; exit $$status

@@ -55,13 +55,14 @@ Closed:
 * the flow from RTL to GDS in both modes: timing, clocks, electrical rules,
   antennas, DRC, LVS, power grid and IR pass in sign-off, and so do
   equivalence, the register check, crossings and gate-level simulation;
-* the project's scan shift, four-state reset, clock-tree and floorplan checks.
+* the project's scan shift, four-state reset, clock-tree, floorplan and
+  correlation checks;
+* the hand-off views and their check (`doc/integration.rst`, Hand-off views).
 
 Open (each stands in `signoff/pending` with its figure):
 
 * **mutants**: 21 of 30 caught over all modules, 26 needed. The survivors
   are listed in `runs/r06_signoff.rst` and each needs a better test.
-* Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
 * The clear arriving in the middle of a valley-search site has no directed
   bench run yet (the search abandons the site, as the specification says).
 
@@ -76,7 +77,8 @@ from a report, a review or a failing test. The die outline at the freeze is
 | `make ci` | the test command: model self-tests, vector reproduction, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, equivalence of that netlist with the RTL, the four-state reset check, and sign-off's early run |
 | `make place` | synthesis, floorplan, scan, power grid and placement (outputs in `build/flow/`) |
 | `make final` | the rest of the flow: clock tree, repair, routing, fill and the GDS |
-| `make signoff` | the whole flow, the full sign-off run and the project's own checks (scan shift, four-state reset, clock tree, floorplan, correlation) |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die) |
+| `make signoff` | the whole flow, the full sign-off run and the project's own checks (scan shift, four-state reset, clock tree, floorplan, correlation, hand-off views) |
 
 `build/` is scratch space and may be a link to a folder outside the checkout.
 Every stage is redone when the content of its inputs changes.

@@ -177,8 +177,13 @@ the finding.
      - serious
      - A clear or a write of ``HIST_BASE`` or ``HIST_SHIFT`` abandons the
        site in progress, and the search waits for the clear to end.
-     - ``+test=valley`` covers clears and the search, but no run yet
-       places a clear inside one site's reads (open)
+     - ``+test=valley``: a ``HIST_CLEAR``, ``HIST_BASE`` or ``HIST_SHIFT``
+       write lands 2, 300 or 2,500 ``hclk`` cycles into a pass whose every
+       site would move. Each threshold must then be its loaded value or the
+       one from the old base and shift, the moved sites must form one run,
+       and nothing may move after the clear. The write is not aimed at one
+       site's four bin reads, and the site in progress may keep an old-base
+       value.
    * - R2-6
      - A closed image cannot leave the histograms untouched, because the 160
        scores of rows 0 to 9 have already left the queue. Keeping the rule

@@ -644,8 +644,149 @@ def case_valley_drift(rng, weights):
     return case
 
 
+def peak_pattern_rows(weight_words, targets, dark_offset, pixel_shift):
+    """Rows of a 68x65 image (grid 0/0) in which each site's score lands near its target.
+    Grid rows and columns on the site edges stay dark, so a site's raw score comes from its
+    own 3x3 interior alone and the levels can be fitted site by site."""
+    weights = [scl.site_weights(weight_words, s) for s in range(scl.SITES)]
+    interior = [sum(weights[s][0][5 * j + i] for i in range(1, 4) for j in range(1, 4))
+                for s in range(scl.SITES)]
+    level = [max(1, min(255, round(targets[s] / interior[s]))) for s in range(scl.SITES)]
+    for _ in range(8):
+        raw = [[level[16 * r + c] * interior[16 * r + c] for c in range(16)] for r in range(16)]
+        for s in range(scl.SITES):
+            r, c = divmod(s, 16)
+            score = scl.corrected_score(raw, weights[s][1], r, c)
+            level[s] = max(1, min(255, round(level[s] * targets[s] / max(1, score))))
+    rows = []
+    for y in range(65):
+        row = []
+        for x in range(68):
+            q = 0
+            if x < 65 and y % 4 and x % 4:
+                q = level[16 * (y // 4) + x // 4]
+            row.append(dark_offset + (q << pixel_shift) + (1 << pixel_shift) // 2)
+        rows.append(row)
+    return rows
+
+
+def case_valley_peaks(rng, weights):
+    case = Case("valley_peaks",
+                "grid 0/0: six 68x65 images put one count in bins 1 to 4 and two in bin 5 "
+                "of every site, T in bin 2, valley_min 1, then the valley search")
+    hist_base = 4096
+    hist_shift = 15
+    width = 1 << hist_shift
+    threshold = hist_base + 2 * width + width // 2
+    table = [scl.site_word(threshold, rng.randint(10, 40), 1) for _ in range(scl.SITES)]
+
+    # Sites whose T lies below hist_base (t = 0), or so far up that t is clamped to 15
+    special = rng.sample(range(scl.SITES), 8)
+    for site in special[:4]:
+        table[site] = scl.site_word(rng.randint(1, hist_base - 1), 20, 1)
+    for site in special[4:]:
+        table[site] = scl.site_word(hist_base + 18 * width, 20, 1)
+    case.load(weights, table, registers(0, 0, DARK, SHIFT, hist_base, hist_shift, 1))
+    plan = (1, 2, 3, 4, 5, 5)
+    for number, target_bin in enumerate(plan):
+        targets = [hist_base + int((target_bin + 0.5) * width * rng.uniform(0.97, 1.03))
+                   for _ in range(scl.SITES)]
+        rows = peak_pattern_rows(weights, targets, DARK, SHIFT)
+        case.segment(scl.image_beats(rows, number % 2))
+    case.begin_stream()
+    case.send(0, len(plan))
+    case.run_stream()
+    case.wait(DRAIN_WAIT)
+
+    # The upper peak U lies below bin 8 at every site, so L = 1, U = 5 and V = 2.
+    model = case.model
+    pattern = [0, 1, 1, 1, 1, 2] + [0] * 10
+    assert all(model.hist[s] == pattern for s in range(scl.SITES)), "valley_peaks: bins off"
+    case.write(scl.REG_CTRL, 1)
+    changed = model.valley_pass()
+    assert sorted(changed) == [s for s in range(scl.SITES) if s not in special]
+    assert not model.valley_pass()
+    assert all(model.site_table[s] & 0xFFFFFF == hist_base + 2 * width for s in changed)
+    for site in changed:
+        case.poll(scl.SITE_TABLE_BASE + 4 * site, model.site_table[site], 0xFFFFFFFF)
+    for site in range(scl.SITES):
+        case.read(scl.SITE_TABLE_BASE + 4 * site)
+    case.write(scl.REG_CTRL, 0)
+    case.wait(48)
+    case.final_checks()
+    return case
+
+
+def case_threshold_edge(rng, weights):
+    case = Case("threshold_edge",
+                "grid 0/0: one 68x65 picture on a bright field sent four times, with every "
+                "site's T or T - G one unit either side of its exact score, lk_w 128")
+    # A change of two in the west raw score moves the leak by exactly one.
+    edge_weights = list(weights)
+    for site in range(scl.SITES):
+        index = 8 * site
+        edge_weights[index + 6] = (edge_weights[index + 6] & 0xFF) | (4 << 8) | (4 << 16) | (4 << 24)
+        edge_weights[index + 7] = 128
+    optics = Optics(background=1000, amplitude=(1200, 2400), dim=(500, 900))
+    table = make_site_table(rng, edge_weights, optics, DARK, SHIFT)
+    case.load(edge_weights, table, registers(0, 0, DARK, SHIFT, 8192, 15, 8))
+    occupancy = first_occupancy(rng, 0.7)
+    rows = render(rng, optics, 65, 68, 0, 0, amplitudes_for(rng, optics, occupancy))
+    case.segment(scl.image_beats(rows, 0))
+    case.segment(scl.image_beats(rows, 1))
+
+    scratch = scl.SiteClassifier()
+    scratch.weights = list(edge_weights)
+    scratch.ahb_write(scl.REG_PIXEL, DARK | (SHIFT << 16))
+    scratch.run(case.segments[0])
+    scores = scratch.results[0].scores
+    assert sum(scores[s // 16][s % 16] > 1024 for s in range(scl.SITES)) >= 240
+
+    # Each image puts every site at another edge: occupied from below and above, erasure
+    # from below and above (G = 512).
+    guard = 1
+    half_width = 512 * guard
+    case.begin_stream()
+    for number in range(4):
+        for site in range(scl.SITES):
+            score = scores[site // 16][site % 16]
+            relation = (site + number) % 4
+            if relation == 0:
+                threshold = score
+            elif relation == 1:
+                threshold = score + 1
+            elif relation == 2:
+                threshold = score + half_width
+            else:
+                threshold = max(0, score - half_width + 1)
+            case.write(scl.SITE_TABLE_BASE + 4 * site, scl.site_word(threshold, guard, 1))
+        case.send(number % 2)
+        case.run_stream()
+    for number in range(4):
+        assert case.results[number].scores == scores
+    case.final_checks()
+    return case
+
+
+def case_closed_count(rng, weights):
+    case = Case("closed_count",
+                "grid 0/0: 140 single-row first images of 64 pixels, each closed at its "
+                "cam_eol, back to back")
+    table = make_site_table(rng, weights, WORKLOAD_OPTICS, DARK, SHIFT)
+    case.load(weights, table, registers(0, 0, DARK, SHIFT, 8192, 15, 8))
+    row = render(rng, WORKLOAD_OPTICS, 1, 64, 0, 0, [0.0] * scl.SITES)
+    case.segment(scl.image_beats(row, 0))
+    case.begin_stream()
+    case.send(0, 1, repeats=140)
+    case.run_stream()
+    assert all(result.closed and result.decided == 0 for result in case.results)
+    case.final_checks()
+    return case
+
+
 CASES = (case_workload, case_tables, case_reset_values, case_short_image, case_narrow_image,
-         case_no_first, case_back_to_back, case_closed_hist, case_saturate, case_valley_drift)
+         case_no_first, case_back_to_back, case_closed_hist, case_saturate, case_valley_drift,
+         case_valley_peaks, case_threshold_edge, case_closed_count)
 
 
 def build(seed=20240):

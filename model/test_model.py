@@ -158,6 +158,25 @@ def test_valley_rules():
     assert scl.valley_threshold(empty, 8 << 15, 0, 15, 1) is None
 
 
+def test_valley_low_upper_peak():
+    # U is the highest bin from t up even when it lies below bin 8
+    bins = [0, 1, 1, 1, 1, 2] + [0] * 10
+    assert scl.valley_threshold(bins, 81920, 0, 15, 1) == 2 << 15
+    assert scl.valley_threshold(bins, 2 << 15, 0, 15, 1) == 2 << 15
+    assert scl.fixed_halves_threshold(bins, 81920, 0, 15, 1) is None
+
+
+def test_valley_peaks_levels():
+    weights = gen.make_weights(random.Random(3))
+    rows = gen.peak_pattern_rows(weights, [3 * 32768] * scl.SITES, gen.DARK, gen.SHIFT)
+    model = scl.SiteClassifier()
+    model.weights = weights
+    assert model.ahb_write(scl.REG_PIXEL, gen.DARK | (gen.SHIFT << 16))
+    model.run(scl.image_beats(rows, 0))
+    scores = model.results[0].scores
+    assert all(abs(scores[s // 16][s % 16] - 3 * 32768) < 4096 for s in range(scl.SITES))
+
+
 def test_valley_pass_keeps_byte3():
     model = scl.SiteClassifier()
     model.hist_shift = 15

@@ -247,7 +247,7 @@
           return;
         end
         OP_WRITE:
-          if (!(weights_loaded && address >= 16'h2000 && address < 16'h4000))
+          if (!(weights_loaded && address >= 16'h2000 && address < 16'h4000 && model.ahb_read(address) == data))
             case_write(address, data, 0);
         OP_WRITE_ERROR:
           case_write(address, data, 1);

@@ -300,6 +300,25 @@
     end
     expect_counters();
     read_all_histograms();
+
+    // minimum reset between a first and a second image, PIXEL written before and during it
+    // The reset clears the valid bit, so the second image, sent as soon as cam_ready allows, has no first.
+    stream_segment(0, 0);
+    wait_flags_idle(30000.0);
+    ahb_read_model(REG_STATUS, 32'h2);
+    ahb_write_model(REG_PIXEL, {12'b0, 4'd3, 16'd760});
+    #1200.0;
+    ahb_write_model(REG_PIXEL, {12'b0, 4'd3, 16'd760});
+    fork
+      cam_reset_pulse(CAM_RESET_NS);
+      ahb_write_model(REG_PIXEL, {12'b0, 4'd3, 16'd760});
+    join_none
+    queue_after_ready_falls(1, 1, 0);
+    wait (rst_cam_n);
+    ahb_read_model(REG_STATUS, 32'h2);
+    wait_flags_idle(30000.0);
+    ahb_read_model(REG_STATUS, 32'h2);
+    expect_counters();
   endtask
 
   // AHB reset alone ---------------------------------------------------------
@@ -681,6 +700,7 @@
     wait_flags_idle(20000.0);  // STATUS and the counters settle once the image in flight is out
     read_all_registers();
     run_case("tables");
+    run_case("threshold_edge");
     case_pristine = 0;
 
     // sizes and alignment, in every region
@@ -961,6 +981,63 @@
     run_case("no_first");
     run_case("closed_hist");
     run_case("back_to_back");
+    run_case("closed_count");
+    drop_count_saturation();
+    close_sweep();
+  endtask
+
+  // DROP_COUNT to its stop, with flag_ready held low over 4100 closed images
+  task automatic drop_count_saturation();
+    int kept;
+    case_pristine = 0;
+    set_flag_ready(2);
+    for (int i = 0; i < 4100; i++)
+      stream_segment(0, 0);
+    wait_stream_done();
+    #2000.0;
+    kept = 0;
+    for (int i = 0; i < flags_expected.size(); i++) begin
+      if (kept < 4)
+        kept++;
+      else
+        flags_expected[i].must_drop = 1;
+    end
+    if (flag_valid !== 1'b1)
+      fail("flag_valid low with four words held back");
+    set_flag_ready(0);
+    wait_flags_idle(20000.0);
+    if (model.drop_count != 16'hFFFF)
+      fail($sformatf("bench: %0d words dropped, short of the DROP_COUNT stop", model.drop_count));
+    ahb_read_model(REG_DROPS);
+    ahb_read_model(REG_CLOSED);
+    ahb_write_model(REG_DROPS, 32'h0000_5A5A);
+    ahb_read_model(REG_DROPS);
+    ahb_write_model(REG_CLOSED, 32'h0000_0001);
+    ahb_read_model(REG_CLOSED);
+  endtask
+
+  // Closes over consecutive beats of a site row's last grid row, each image cut by the next one.
+  task automatic close_sweep();
+    image_record record;
+    logic [83:0] beats [$];
+    int cut;
+    case_load("closed_hist");
+    case_exec(STOP_MARK1);
+    case_pristine = 0;
+    for (int position = 0; position < 24; position++) begin
+      cut = (position < 17) ? 36 * 17 + position : 37 * 17 + 3 * (position - 17);
+      segment_beats(4 + position % 2, beats);
+      beats[0][83:68] = 16'd0;
+      while (beats.size() > cut)
+        void'(beats.pop_back());
+      record = new();
+      record.has_vectors = 0;
+      queue_image(beats, 0, record);
+    end
+    stream_segment(4, 0);
+    stream_segment(5, 0);
+    wait_flags_idle(20000.0);
+    expect_counters();
   endtask
 
   // histogram clear and valley search ---------------------------------------
@@ -1021,4 +1098,126 @@
     wait_flags_idle(20000.0);
     read_all_histograms();
     expect_counters();
+
+    // upper peaks below bin 8, then histogram writes that meet the search
+    case_load("valley_peaks");
+    case_exec(STOP_MARK1);
+    for (int s = 0; s < 256; s++)
+      peaks_loaded[s] = model.site_word[s];
+    peaks_base = model.hist_base;
+    peaks_shift = model.hist_shift;
+    case_exec(STOP_END);
+    for (int s = 0; s < 256; s++)
+      peaks_searched[s] = model.site_word[s];
+    wait_flags_idle(20000.0);
+    valley_writes_during_search();
+  endtask
+
+  // histogram writes while the search runs ----------------------------------
+
+  logic [31:0] peaks_loaded [256];
+  logic [31:0] peaks_searched [256];
+  logic [31:0] peaks_read [256];
+  logic [20:0] peaks_base;
+  logic [4:0]  peaks_shift;
+
+  task automatic wait_hist_idle();
+    logic [31:0] rdata;
+    do
+      ahb_read_value(REG_STATUS, rdata);
+    while (rdata[0]);
+  endtask
+
+  // Every word is either as loaded or as the case's own search left it, with the counts and
+  // the hist_base and hist_shift of valley_peaks. The search visits the sites in turn, so the
+  // moved ones form a single run among the sites it moves, counted around from 255 to 0.
+  task automatic read_peaks_table(output int moved);
+    logic [31:0] rdata;
+    int edges;
+    int last;
+    moved = 0;
+    for (int s = 0; s < 256; s++) begin
+      ahb_read_value(16'h4000 + 16'(4 * s), rdata);
+      if (rdata != peaks_loaded[s] && rdata != peaks_searched[s])
+        fail($sformatf("site %0d word %08h after a histogram write met the search, expected %08h or %08h",
+                       s, rdata, peaks_loaded[s], peaks_searched[s]));
+      if (rdata != peaks_loaded[s])
+        moved++;
+      peaks_read[s] = rdata;
+      model.site_word[s] = rdata;
+    end
+    edges = 0;
+    last = -1;
+    for (int s = 0; s < 512; s++)
+      if (peaks_searched[s % 256] != peaks_loaded[s % 256]) begin
+        if (last >= 0 && (peaks_read[s % 256] == peaks_loaded[s % 256]) != (peaks_read[last] == peaks_loaded[last]))
+          edges++;
+        last = s % 256;
+      end
+    if (edges > 4)
+      fail($sformatf("the moved thresholds are not one run of sites (%0d edges over two turns)", edges));
+  endtask
+
+  task automatic valley_writes_during_search();
+    logic [15:0] targets [3] = '{REG_HIST_CLEAR, REG_HIST_BASE, REG_HIST_SHIFT};
+    logic [31:0] values [3] = '{32'h0, 32'h0000_3000, 32'd14};
+    int delays [3] = '{2, 300, 2500};
+    logic [31:0] rdata;
+    int moved;
+    int movable;
+    int partial;
+    partial = 0;
+    movable = 0;
+    for (int s = 0; s < 256; s++)
+      if (peaks_searched[s] != peaks_loaded[s])
+        movable++;
+    case_pristine = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 3; step++) begin
+        // loaded thresholds and the case's counts again
+        ahb_write_model(REG_CTRL, 32'h0);
+        repeat (64)
+          @(posedge clk_core);
+        for (int s = 0; s < 256; s++)
+          if (model.site_word[s] != peaks_loaded[s])
+            ahb_write_model(16'h4000 + 16'(4 * s), peaks_loaded[s]);
+        ahb_write_model(REG_HIST_BASE, 32'(peaks_base));
+        ahb_write_model(REG_HIST_SHIFT, 32'(peaks_shift));
+        wait_hist_idle();
+        for (int segment = 0; segment < 6; segment++)
+          stream_segment(segment, 0);
+        wait_flags_idle(20000.0);
+        repeat (1000)
+          @(posedge hclk);
+
+        // the write, at a later point of the pass each time
+        ahb_write_model(REG_CTRL, 32'h1);
+        repeat (delays[step] + 7 * kind)
+          @(posedge hclk);
+        ahb_write_model(targets[kind], values[kind]);
+        wait_hist_idle();
+        repeat (100)
+          @(posedge hclk);
+        read_peaks_table(moved);
+        if (moved > 0 && moved < movable)
+          partial++;
+        note($sformatf("write of 0x%04h %0d hclk cycles into the search: %0d thresholds moved",
+                       targets[kind], delays[step] + 7 * kind, moved));
+
+        // nothing moves on the cleared counts
+        repeat (2000)
+          @(posedge hclk);
+        for (int s = 0; s < 256; s++) begin
+          ahb_read_value(16'h4000 + 16'(4 * s), rdata);
+          if (rdata != peaks_read[s])
+            fail($sformatf("site %0d moved from %08h to %08h after the histograms were cleared", s, peaks_read[s], rdata));
+        end
+        read_all_histograms();
+      end
+    end
+    ahb_write_model(REG_CTRL, 32'h0);
+    repeat (64)
+      @(posedge clk_core);
+    if (partial == 0)
+      fail("bench: no histogram write landed inside a pass of the search");
   endtask

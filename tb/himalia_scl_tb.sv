@@ -236,7 +236,7 @@ module himalia_scl_tb;
       fail({"unknown test ", test_name});
   end
 
-  // watchdog on simulated time; the longest run needs about 6 ms
+  // watchdog on simulated time; the longest run (valley) needs about 8 ms
   initial begin
     #12.0e6;
     fail("watchdog: the run did not finish within 12 ms of simulated time");

@@ -89,3 +89,13 @@ where the sign-off column names a run.
      - 
      - 
      - r07_stage_margins.rst
+   * - r08
+     - f0df724
+     - whole sign-off run on the r06 layout, new bench tests
+     - +0.569
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 46.2% of 6.26 mm2, 39,001 cells
+     - r08_signoff.rst

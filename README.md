@@ -17,9 +17,11 @@ OPEN, with the items of `signoff/pending` still failing (see Status).
 
 ## Targets and results
 
-Figures come from the whole sign-off run r06 on the routed GDS of commit
-436dfb7 (SIGNOFF OPEN: 28 checks pass, mutants open), unless the source
-column names a project check or the bench, run on the same layout. Records of the runs are in `runs/`.
+Figures come from the whole sign-off run r08 (`make signoff` at commit
+f0df724) on the routed GDS of the r06 layout, which no later commit has
+changed: SIGNOFF OPEN, 29 checks pass, mutants open. Where the source column
+names a project check or the bench, it ran in the same `make signoff` on the
+same layout. Records of the runs are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,8 +38,8 @@ column names a project check or the bench, run on the same layout. Records of th
 | total wire capacitance, pre-route against extracted | 5% | -0.1% | project correlation check |
 | each stage's slack on those endpoints within its margin (functional endpoints; scan-data endpoints from global route on) | place 0.85, repair 0.70, grt 0.25 ns | 0.78, 0.46, 0.20 ns; scan-data at global route 0.12 ns | project correlation check |
 | planned size | about 38,000 placed cells | 39,001 placed cells at four lanes (30,507 synthesized) | sign-off |
-| coverage | 90% of lines and branches | 98.4% lines, 97.7% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 21 of 30 (**open**), 15 of 20 | sign-off |
+| coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (**open**), 15 of 20 | sign-off |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS and antennas clean | sign-off |
 
 Power on the workload at the typical corner is 124 mW, of which the nine
@@ -51,7 +53,7 @@ Closed:
 * the specification (`doc/interface.rst`), the plan with its budgets and
   floorplan (`doc/plan.rst`), the review table (`doc/design_review.rst`);
 * the reference model and its vectors, the RTL at full size with four lanes,
-  and the testbench: all twelve runs pass, with coverage at 98% of lines;
+  and the testbench: all twelve runs pass, with coverage at 99% of lines;
 * the flow from RTL to GDS in both modes: timing, clocks, electrical rules,
   antennas, DRC, LVS, power grid and IR pass in sign-off, and so do
   equivalence, the register check, crossings and gate-level simulation;
@@ -61,10 +63,11 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-* **mutants**: 21 of 30 caught over all modules, 26 needed. The survivors
-  are listed in `runs/r06_signoff.rst` and each needs a better test.
-* The clear arriving in the middle of a valley-search site has no directed
-  bench run yet (the search abandons the site, as the specification says).
+* **mutants**: 25 of 30 caught over all modules, 26 needed. Three attempts
+  have missed the bar: the bench written from the specification (21), tests
+  aimed at each survivor (24 to 25), and traces of each survivor's trigger
+  over all runs. The five survivors change nothing that the ports show within
+  the specification (`runs/r08_signoff.rst`).
 
 The RTL is frozen at commit b2c7740: from there an RTL change needs a reason
 from a report, a review or a failing test. The die outline at the freeze is

@@ -784,9 +784,45 @@ def case_closed_count(rng, weights):
     return case
 
 
+def case_nofirst_closed(rng, weights):
+    case = Case("nofirst_closed",
+                "grid 0/0: seconds without a valid first that close before any site is "
+                "decided (a 64-wide row, then a cut after grid row 6), a first, a narrow "
+                "second, a full second without first")
+    table = make_site_table(rng, weights, WORKLOAD_OPTICS, DARK, SHIFT)
+    case.load(weights, table, registers(0, 0, DARK, SHIFT, 8192, 15, 8))
+    narrow = render(rng, WORKLOAD_OPTICS, 1, 64, 0, 0, [0.0] * scl.SITES)
+    first = first_occupancy(rng)
+    pictures = [render(rng, WORKLOAD_OPTICS, 65, 68, 0, 0,
+                       amplitudes_for(rng, WORKLOAD_OPTICS, occupancy))
+                for occupancy in (first, survivors(rng, first), first_occupancy(rng))]
+    case.segment(scl.image_beats(narrow, 0))
+    case.segment(scl.image_beats(narrow, 1, gap=20))
+    case.segment(scl.image_beats(pictures[2][:7], 1, gap=20))
+    case.segment(scl.image_beats(pictures[0], 0, gap=20))
+    case.segment(scl.image_beats(narrow, 1, gap=20))
+    case.segment(scl.image_beats(pictures[1], 1, gap=20))
+
+    # The narrow second counts as it starts, with no site decided
+    case.begin_stream()
+    case.send(0, 2)
+    case.run_stream()
+    case.read(scl.REG_NOFIRST_COUNT)
+    case.read(scl.REG_CLOSED_COUNT)
+    case.send(2, 4)
+    case.run_stream()
+    results = case.results
+    assert [r.nofirst for r in results] == [False, True, True, False, False, True], case.name
+    assert [r.closed for r in results] == [True, True, True, False, True, False], case.name
+    assert [r.decided for r in results[:3]] == [0, 0, 0], case.name
+    case.final_checks()
+    return case
+
+
 CASES = (case_workload, case_tables, case_reset_values, case_short_image, case_narrow_image,
          case_no_first, case_back_to_back, case_closed_hist, case_saturate, case_valley_drift,
-         case_valley_peaks, case_threshold_edge, case_closed_count)
+         case_valley_peaks, case_threshold_edge, case_closed_count,
+         case_nofirst_closed)
 
 
 def build(seed=20240):

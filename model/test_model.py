@@ -320,6 +320,19 @@ def test_narrow_image():
     assert sum(map(sum, model.hist)) == 256
 
 
+def test_closed_second_counts_nofirst():
+    model = loaded_model(0, 0)
+    narrow = picture(16, 1, 64, 0, 0)
+    cut = picture(17, 7, 68, 0, 0)
+    words = model.run(scl.image_beats(narrow, 0) + scl.image_beats(narrow, 1)
+                      + scl.image_beats(cut, 1) + scl.image_beats(picture(18, 65, 68, 0, 0), 0))
+    assert [r.nofirst for r in model.results] == [False, True, True, False]
+    assert [r.decided for r in model.results[:3]] == [0, 0, 0]
+    assert words_of(words, 2) == [ERASURE_WORD] * 16
+    assert model.counters[scl.REG_NOFIRST_COUNT] == 2
+    assert model.counters[scl.REG_CLOSED_COUNT] == 3
+
+
 def test_mid_row_close():
     model = loaded_model(0, 0)
     beats = scl.image_beats(picture(13, 65, 68, 0, 0), 0)[:36 * 17 + 5]

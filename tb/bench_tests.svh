@@ -984,6 +984,7 @@
     run_case("closed_count");
     drop_count_saturation();
     close_sweep();
+    run_case("nofirst_closed");
   endtask
 
   // DROP_COUNT to its stop, with flag_ready held low over 4100 closed images
@@ -1111,6 +1112,8 @@
       peaks_searched[s] = model.site_word[s];
     wait_flags_idle(20000.0);
     valley_writes_during_search();
+    images_during_search();
+    site_writes_during_search();
   endtask
 
   // histogram writes while the search runs ----------------------------------
@@ -1158,6 +1161,19 @@
       fail($sformatf("the moved thresholds are not one run of sites (%0d edges over two turns)", edges));
   endtask
 
+  // search off, the loaded words of valley_peaks, and its hist_base and hist_shift from a clear
+  task automatic peaks_restart();
+    ahb_write_model(REG_CTRL, 32'h0);
+    repeat (64)
+      @(posedge clk_core);
+    for (int s = 0; s < 256; s++)
+      if (model.site_word[s] != peaks_loaded[s])
+        ahb_write_model(16'h4000 + 16'(4 * s), peaks_loaded[s]);
+    ahb_write_model(REG_HIST_BASE, 32'(peaks_base));
+    ahb_write_model(REG_HIST_SHIFT, 32'(peaks_shift));
+    wait_hist_idle();
+  endtask
+
   task automatic valley_writes_during_search();
     logic [15:0] targets [3] = '{REG_HIST_CLEAR, REG_HIST_BASE, REG_HIST_SHIFT};
     logic [31:0] values [3] = '{32'h0, 32'h0000_3000, 32'd14};
@@ -1175,15 +1191,7 @@
     for (int kind = 0; kind < 3; kind++) begin
       for (int step = 0; step < 3; step++) begin
         // loaded thresholds and the case's counts again
-        ahb_write_model(REG_CTRL, 32'h0);
-        repeat (64)
-          @(posedge clk_core);
-        for (int s = 0; s < 256; s++)
-          if (model.site_word[s] != peaks_loaded[s])
-            ahb_write_model(16'h4000 + 16'(4 * s), peaks_loaded[s]);
-        ahb_write_model(REG_HIST_BASE, 32'(peaks_base));
-        ahb_write_model(REG_HIST_SHIFT, 32'(peaks_shift));
-        wait_hist_idle();
+        peaks_restart();
         for (int segment = 0; segment < 6; segment++)
           stream_segment(segment, 0);
         wait_flags_idle(20000.0);
@@ -1220,4 +1228,178 @@
       @(posedge clk_core);
     if (partial == 0)
       fail("bench: no histogram write landed inside a pass of the search");
+  endtask
+
+  // images while the search runs --------------------------------------------
+
+  // Stream the six images of valley_peaks with the search on, so that updates meet its bin reads.
+  // The counts move no threshold before a site's sixth update, and the flags are exact.
+  task automatic images_during_search();
+    logic [31:0] rdata;
+    logic [15:0] address;
+    int site;
+    int polls;
+    int reads;
+    for (int round = 0; round < 2; round++) begin
+      peaks_restart();
+      ahb_write_model(REG_CTRL, 32'h1);
+      repeat (1 + 150 * round)
+        @(posedge hclk);
+      for (int segment = 0; segment < 6; segment++)
+        stream_segment(segment, 0);
+
+      // each word is the loaded one or the one the search gives on the final counts
+      site = 0;
+      reads = 0;
+      while (cam_queue.size() > 0 || cam_presenting) begin
+        address = 16'h4000 + 16'(4 * site);
+        ahb_read_value(address, rdata);
+        if (rdata != peaks_loaded[site] && rdata != peaks_searched[site])
+          fail($sformatf("site %0d word %08h while images meet the search, expected %08h or %08h",
+                         site, rdata, peaks_loaded[site], peaks_searched[site]));
+        site = (site + 1) % 256;
+        reads++;
+      end
+      wait_flags_idle(20000.0);
+
+      // A site is visited again after its last update, so each word settles at the model's search.
+      model.valley_settle();
+      for (int s = 0; s < 256; s++) begin
+        address = 16'h4000 + 16'(4 * s);
+        polls = 0;
+        forever begin
+          ahb_read_value(address, rdata);
+          if (rdata == model.site_word[s])
+            break;
+          if (rdata != peaks_loaded[s])
+            fail($sformatf("site %0d word %08h after images met the search, expected %08h",
+                           s, rdata, model.site_word[s]));
+          polls++;
+          if (polls > 4000)
+            fail($sformatf("site %0d still %08h, %0d reads after the images, expected %08h",
+                           s, rdata, polls, model.site_word[s]));
+        end
+      end
+      read_site_table();
+      read_all_histograms();
+      note($sformatf("images met the search: %0d site reads during the stream", reads));
+    end
+  endtask
+
+  // AHB writes of site words while the search runs --------------------------
+
+  // T below hist_base (bin 0, which the search leaves alone), with enable clear unlike the loaded words
+  function automatic logic [31:0] bin_zero_word(int site, int round);
+    return {1'b0, 7'((site + 37 * round) % 128), 24'((13 * site + round) % int'(peaks_base))};
+  endfunction
+
+  // Every site moves on the valley_peaks counts, so the search writes each word on every pass
+  // and a stale write of its own would land on top of the AHB one.
+  task automatic site_writes_during_search();
+    logic [31:0] rdata;
+    logic [31:0] written [256];
+    bit          done [256];
+    logic [31:0] witness_word;
+    logic [15:0] address;
+    int order [256];
+    int movable [$];
+    int still [$];
+    int witness;
+    int polls;
+    int swap;
+    int spare;
+    int late;
+    int overwritten;
+    int moved_threshold;
+    for (int s = 0; s < 256; s++)
+      if (peaks_searched[s] != peaks_loaded[s])
+        movable.push_back(s);
+      else
+        still.push_back(s);
+    moved_threshold = peaks_searched[movable[0]][23:0];
+    ahb_write_model(REG_CTRL, 32'h1);
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 256; s++) begin
+        ahb_write_model(16'h4000 + 16'(4 * s), peaks_loaded[s]);
+        done[s] = 0;
+        order[s] = s;
+      end
+
+      // Round 0 follows the search: once a site reads as moved, the next movable site is written,
+      // so the write lands between the search's read of that site and its write.
+      if (round == 0) begin
+        late = 0;
+        for (int index = 0; index + 1 < movable.size(); index += 2) begin
+          address = 16'h4000 + 16'(4 * movable[index]);
+          polls = 0;
+          do begin
+            ahb_read_value(address, rdata);
+            polls++;
+            if (polls > 4000)
+              fail($sformatf("site %0d never moved by the search (%08h)", movable[index], rdata));
+          end while (rdata == peaks_loaded[movable[index]]);
+          if (polls == 1)
+            late++;
+          repeat (4 * ((index / 2) % 5))
+            @(posedge hclk);
+          written[movable[index + 1]] = bin_zero_word(movable[index + 1], round);
+          done[movable[index + 1]] = 1;
+          ahb_write_model(16'h4000 + 16'(4 * movable[index + 1]), written[movable[index + 1]]);
+        end
+        note($sformatf("search followed over %0d pairs of sites, %0d of them already passed", movable.size() / 2, late));
+      end
+
+      // rounds 1 to 3 write in order, in reverse and shuffled
+      if (round == 2)
+        for (int s = 0; s < 256; s++)
+          order[s] = 255 - s;
+      if (round == 3)
+        for (int s = 255; s > 0; s--) begin
+          spare = random_range(0, s);
+          swap = order[s];
+          order[s] = order[spare];
+          order[spare] = swap;
+        end
+      for (int i = 0; i < 256; i++)
+        if (!done[order[i]]) begin
+          written[order[i]] = bin_zero_word(order[i], round);
+          ahb_write_model(16'h4000 + 16'(4 * order[i]), written[order[i]]);
+        end
+
+      // A witness site is given a moving word twice and moves twice, which bounds a whole pass
+      // that started after the last write.
+      witness = still[round % still.size()];
+      address = 16'h4000 + 16'(4 * witness);
+      for (int visit = 0; visit < 2; visit++) begin
+        witness_word = {1'b1, 7'(100 + 2 * round + visit), peaks_loaded[movable[0]][23:0]};
+        ahb_write_model(address, witness_word);
+        polls = 0;
+        do begin
+          ahb_read_value(address, rdata);
+          polls++;
+          if (polls > 4000)
+            fail($sformatf("witness site %0d not moved by the search (%08h)", witness, rdata));
+        end while (rdata != {witness_word[31:24], 24'(moved_threshold)});
+        model.site_word[witness] = rdata;
+      end
+
+      // the AHB value stands at every other site
+      overwritten = 0;
+      for (int s = 0; s < 256; s++)
+        if (s != witness) begin
+          ahb_read_value(16'h4000 + 16'(4 * s), rdata);
+          if (rdata != written[s]) begin
+            if (overwritten < 4)
+              note($sformatf("site %0d reads %08h after a pass of the search, AHB wrote %08h", s, rdata, written[s]));
+            overwritten++;
+          end
+          model.site_word[s] = rdata;
+        end
+      if (overwritten > 0)
+        fail($sformatf("%0d site words not as AHB wrote them while the search ran (round %0d)", overwritten, round));
+    end
+    ahb_write_model(REG_CTRL, 32'h0);
+    repeat (64)
+      @(posedge clk_core);
+    read_site_table();
   endtask

@@ -236,10 +236,10 @@ module himalia_scl_tb;
       fail({"unknown test ", test_name});
   end
 
-  // watchdog on simulated time; the longest run (valley) needs about 8 ms
+  // watchdog on simulated time; the longest run (valley) needs about 11 ms
   initial begin
-    #12.0e6;
-    fail("watchdog: the run did not finish within 12 ms of simulated time");
+    #20.0e6;
+    fail("watchdog: the run did not finish within 20 ms of simulated time");
   end
 
 endmodule

@@ -301,7 +301,6 @@ class scl_model;
     bit done;
     bit second;
     bit use_first;
-    bit any_decided;
     bit occupied [256];
 
     gx = grid_x;
@@ -382,7 +381,6 @@ class scl_model;
 
     // decisions
     use_first = second && first_valid;
-    any_decided = 0;
     for (int s = 0; s < 256; s++)
       for (int b = 0; b < 16; b++)
         counts_before_image[s][b] = counts[s][b];
@@ -431,7 +429,6 @@ class scl_model;
               nibble[1] = 1;
             end
           end
-          any_decided = 1;
           if (site_word[s][31]) begin
             update_bin[s] = bin_of(score);
             add_count(s, update_bin[s], 0);
@@ -444,8 +441,8 @@ class scl_model;
       words[r] = word;
     end
 
-    // image-level state
-    if (second && !use_first && any_decided)
+    // image-level state; a second without a valid first counts as it starts, closed or not
+    if (second && !use_first)
       nofirst_count = bump(nofirst_count);
     if (closed) begin
       closed_count = bump(closed_count);

@@ -99,3 +99,13 @@ where the sign-off column names a run.
      - 0
      - 46.2% of 6.26 mm2, 39,001 cells
      - r08_signoff.rst
+   * - r09
+     - 3674c6c
+     - whole sign-off run on the r06 layout, search and NOFIRST tests
+     - +0.569
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 46.2% of 6.26 mm2, 39,001 cells
+     - r09_signoff.rst

@@ -17,8 +17,8 @@ OPEN, with the items of `signoff/pending` still failing (see Status).
 
 ## Targets and results
 
-Figures come from the whole sign-off run r08 (`make signoff` at commit
-f0df724) on the routed GDS of the r06 layout, which no later commit has
+Figures come from the whole sign-off run r09 (`make signoff` at commit
+3674c6c) on the routed GDS of the r06 layout, which no later commit has
 changed: SIGNOFF OPEN, 29 checks pass, mutants open. Where the source column
 names a project check or the bench, it ran in the same `make signoff` on the
 same layout. Records of the runs are in `runs/`.
@@ -38,8 +38,8 @@ same layout. Records of the runs are in `runs/`.
 | total wire capacitance, pre-route against extracted | 5% | -0.1% | project correlation check |
 | each stage's slack on those endpoints within its margin (functional endpoints; scan-data endpoints from global route on) | place 0.85, repair 0.70, grt 0.25 ns | 0.78, 0.46, 0.20 ns; scan-data at global route 0.12 ns | project correlation check |
 | planned size | about 38,000 placed cells | 39,001 placed cells at four lanes (30,507 synthesized) | sign-off |
-| coverage | 90% of lines and branches | 99.1% lines, 98.6% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (**open**), 15 of 20 | sign-off |
+| coverage | 90% of lines and branches | 99.5% lines, 99.5% branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (**open**; 25 in r08), 15 of 20 | sign-off |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS and antennas clean | sign-off |
 
 Power on the workload at the typical corner is 124 mW, of which the nine
@@ -53,7 +53,7 @@ Closed:
 * the specification (`doc/interface.rst`), the plan with its budgets and
   floorplan (`doc/plan.rst`), the review table (`doc/design_review.rst`);
 * the reference model and its vectors, the RTL at full size with four lanes,
-  and the testbench: all twelve runs pass, with coverage at 99% of lines;
+  and the testbench: all twelve runs pass, with coverage at 99.5% of lines;
 * the flow from RTL to GDS in both modes: timing, clocks, electrical rules,
   antennas, DRC, LVS, power grid and IR pass in sign-off, and so do
   equivalence, the register check, crossings and gate-level simulation;
@@ -63,11 +63,13 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-* **mutants**: 25 of 30 caught over all modules, 26 needed. Three attempts
-  have missed the bar: the bench written from the specification (21), tests
-  aimed at each survivor (24 to 25), and traces of each survivor's trigger
-  over all runs. The five survivors change nothing that the ports show within
-  the specification (`runs/r08_signoff.rst`).
+* **mutants**: 24 of 30 caught over all modules in r09, 26 needed. The count
+  is 25 when the equivalence proof of one weight-store mutant finishes within
+  its time limit, as in r08. Three attempts have missed the bar: the bench
+  written from the specification (21), tests aimed at each survivor (24 to
+  25), and traces of each survivor's trigger over all runs. The survivors
+  change nothing that the ports show within the specification
+  (`runs/r08_signoff.rst`, `runs/r09_signoff.rst`).
 
 The RTL is frozen at commit b2c7740: from there an RTL change needs a reason
 from a report, a review or a failing test. The die outline at the freeze is

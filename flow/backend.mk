@@ -9,7 +9,8 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
 CELL_REF := $(KIT)/libs.ref/sky130_fd_sc_hd
 
 #
-# Layout after placement: clock tree, timing repair, global route, detailed route, fill and extraction
+# Layout after placement: clock tree, timing repair, global route, detailed route, fill and extraction,
+# and the ECO round on the extracted block
 #
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/scenes.tcl flow/settings/floorplan.tcl flow/settings/clock.tcl \
     flow/settings/timing.tcl flow/settings/route.tcl constraints/func.sdc constraints/shift.sdc \
@@ -18,18 +19,30 @@ BACKEND_COMMON := $(LAYOUT_COMMON) flow/scenes.tcl flow/settings/floorplan.tcl f
 # The floorplan reads the set-up's copy of the cell LEF, and every later database carries it.
 INPUTS_floorplan += $(SETUP_DIR)/cells/sky130_fd_sc_hd.lef
 
+# The final stage repairs timing on the extracted block by ECO. Margins given in the environment
+# (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN) are kept in a file, so that a new value reruns that stage.
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_MARGINS := $(STAMPS)/eco.margins
+$(ECO_MARGINS): FORCE
+	@mkdir -p $(@D)
+	@echo "setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN)" > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 INPUTS_cts := $(BACKEND_COMMON) flow/clock_tree.tcl $(call stage_db,place)
 INPUTS_repair := $(BACKEND_COMMON) flow/timing_repair.tcl $(call stage_db,cts)
 INPUTS_grt := $(BACKEND_COMMON) flow/global_route.tcl $(call stage_db,repair)
 INPUTS_route := $(BACKEND_COMMON) flow/detail_route.tcl $(call stage_db,grt)
-INPUTS_final := $(BACKEND_COMMON) flow/finish.tcl $(call stage_db,route) \
+INPUTS_extract := $(BACKEND_COMMON) flow/finish.tcl $(call stage_db,route) \
     $(foreach corner,min nom max,$(KIT)/libs.tech/openlane/rules.openrcx.sky130A.$(corner).calibre)
+INPUTS_final := $(BACKEND_COMMON) flow/eco.tcl $(call stage_db,extract) $(ECO_MARGINS) \
+    $(foreach suffix,def v ss.spef tt.spef ff.spef,$(FLOW_DIR)/extract/$(DESIGN_TOP).$(suffix))
 
 $(STAMPS)/cts.sum: $(call stage_db,place)
 $(STAMPS)/repair.sum: $(call stage_db,cts)
 $(STAMPS)/grt.sum: $(call stage_db,repair)
 $(STAMPS)/route.sum: $(call stage_db,grt)
-$(STAMPS)/final.sum: $(call stage_db,route)
+$(STAMPS)/extract.sum: $(call stage_db,route)
+$(STAMPS)/final.sum: $(call stage_db,extract) $(ECO_MARGINS)
 
 $(call stage_db,cts): $(STAMPS)/cts.sum
 	$(call run_stage,cts,$(call layout,flow/clock_tree.tcl,$(LOGS)/cts.log))
@@ -39,8 +52,10 @@ $(call stage_db,grt): $(STAMPS)/grt.sum
 	$(call run_stage,grt,$(call layout,flow/global_route.tcl,$(LOGS)/grt.log))
 $(call stage_db,route): $(STAMPS)/route.sum
 	$(call run_stage,route,$(call layout,flow/detail_route.tcl,$(LOGS)/route.log))
+$(call stage_db,extract): $(STAMPS)/extract.sum
+	$(call run_stage,extract,$(call layout,flow/finish.tcl,$(LOGS)/extract.log))
 $(call stage_db,final): $(STAMPS)/final.sum
-	$(call run_stage,final,$(call layout,flow/finish.tcl,$(LOGS)/final.log))
+	$(call run_stage,final,$(call layout,flow/eco.tcl,$(LOGS)/final.log))
 	$(call run_stage,names,python3 checks/netlist_names.py $(FINAL_DIR)/$(DESIGN_TOP).v > $(LOGS)/names.log 2>&1)
 
 cts: $(call stage_db,repair)

@@ -109,3 +109,13 @@ where the sign-off column names a run.
      - 0
      - 46.2% of 6.26 mm2, 39,001 cells
      - r09_signoff.rst
+   * - r10
+     - after 9f531e8
+     - GDS, ECO stage: no violation on the r06 layout, hold trial at 0.10 ns
+     - +0.464 (flow)
+     - 0
+     - +0.057 (flow)
+     - 0
+     - 0 (flow)
+     - 46.2% of 6.26 mm2, 39,001 cells
+     - r10_eco.rst

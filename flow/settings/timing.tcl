@@ -21,3 +21,21 @@ set ::timing(hold_margin) 0.05
 # The margins cover the step from the estimates to the extracted wires.
 set ::timing(slew_margin) 20
 set ::timing(cap_margin) 20
+
+# ECO on the routed block
+# The final stage repairs only endpoints below these margins on the extracted wires, and copies the
+# extracted block unchanged when there are none. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in the
+# environment replace them for a trial round.
+set ::timing(eco_setup_margin) 0.0
+set ::timing(eco_hold_margin) 0.0
+
+# The repair aims this far past each margin, because the rerouted nets are extracted a little
+# differently from the estimates that it works with.
+set ::timing(eco_repair_aim) 0.02
+
+foreach {name variable} {eco_setup_margin ECO_SETUP_MARGIN eco_hold_margin ECO_HOLD_MARGIN} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        if {![string is double -strict $::env($variable)]} { error "$variable is not a number: $::env($variable)" }
+        set ::timing($name) $::env($variable)
+    }
+}

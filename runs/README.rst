@@ -119,3 +119,13 @@ where the sign-off column names a run.
      - 0 (flow)
      - 46.2% of 6.26 mm2, 39,001 cells
      - r10_eco.rst
+   * - r11
+     - add835c
+     - whole sign-off run through the ECO stage (no violation), r06 layout
+     - +0.569
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 46.2% of 6.26 mm2, 39,001 cells
+     - r11_signoff.rst

@@ -17,9 +17,10 @@ OPEN, with the items of `signoff/pending` still failing (see Status).
 
 ## Targets and results
 
-Figures come from the whole sign-off run r09 (`make signoff` at commit
-3674c6c) on the routed GDS of the r06 layout, which no later commit has
-changed: SIGNOFF OPEN, 29 checks pass, mutants open. Where the source column
+Figures come from the whole sign-off run r11 (`make signoff` at commit
+add835c) on the routed GDS of the r06 layout, which no later commit has
+changed (the ECO stage found no violation and left the final files
+byte-identical): SIGNOFF OPEN, 29 checks pass, mutants open. Where the source column
 names a project check or the bench, it ran in the same `make signoff` on the
 same layout. Records of the runs are in `runs/`.
 
@@ -39,7 +40,7 @@ same layout. Records of the runs are in `runs/`.
 | each stage's slack on those endpoints within its margin (functional endpoints; scan-data endpoints from global route on) | place 0.85, repair 0.70, grt 0.25 ns | 0.78, 0.46, 0.20 ns; scan-data at global route 0.12 ns | project correlation check |
 | planned size | about 38,000 placed cells | 39,001 placed cells at four lanes (30,507 synthesized) | sign-off |
 | coverage | 90% of lines and branches | 99.5% lines, 99.5% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (**open**; 25 in r08), 15 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (**open**; 24 in r09), 15 of 20 | sign-off |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS and antennas clean | sign-off |
 
 Power on the workload at the typical corner is 124 mW, of which the nine
@@ -54,7 +55,8 @@ Closed:
   floorplan (`doc/plan.rst`), the review table (`doc/design_review.rst`);
 * the reference model and its vectors, the RTL at full size with four lanes,
   and the testbench: all twelve runs pass, with coverage at 99.5% of lines;
-* the flow from RTL to GDS in both modes: timing, clocks, electrical rules,
+* the flow from RTL to GDS in both modes, ending with a scripted ECO stage on
+  the extracted block (`runs/r10_eco.rst`): timing, clocks, electrical rules,
   antennas, DRC, LVS, power grid and IR pass in sign-off, and so do
   equivalence, the register check, crossings and gate-level simulation;
 * the project's scan shift, four-state reset, clock-tree, floorplan and
@@ -63,9 +65,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-* **mutants**: 24 of 30 caught over all modules in r09, 26 needed. The count
-  is 25 when the equivalence proof of one weight-store mutant finishes within
-  its time limit, as in r08. Three attempts have missed the bar: the bench
+* **mutants**: 25 of 30 caught over all modules in r11, 26 needed. The count
+  is 24 when the equivalence proof of one weight-store mutant does not finish
+  within its time limit, as in r09. Three attempts have missed the bar: the bench
   written from the specification (21), tests aimed at each survivor (24 to
   25), and traces of each survivor's trigger over all runs. The survivors
   change nothing that the ports show within the specification
@@ -81,7 +83,7 @@ from a report, a review or a failing test. The die outline at the freeze is
 |---|---|
 | `make ci` | the test command: model self-tests, vector reproduction, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, equivalence of that netlist with the RTL, the four-state reset check, and sign-off's early run |
 | `make place` | synthesis, floorplan, scan, power grid and placement (outputs in `build/flow/`) |
-| `make final` | the rest of the flow: clock tree, repair, routing, fill and the GDS |
+| `make final` | the rest of the flow: clock tree, repair, routing, fill, extraction, the ECO stage (a copy when no endpoint misses, else one repair round on the routed block) and the GDS |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die) |
 | `make signoff` | the whole flow, the full sign-off run and the project's own checks (scan shift, four-state reset, clock tree, floorplan, correlation, hand-off views) |
 

@@ -102,4 +102,6 @@ PASS` signs the block off), the synthesis, layout, simulation and equivalence
 tools listed with their versions in [tools/README.rst](tools/README.rst),
 OpenROAD and KLayout (pictures, the floorplan check, the GDS merge),
 Verilator, Python 3, GNU make and the sky130A PDK with `sky130_fd_sc_hd` and
-`sky130_sram_macros` under `$PDK_ROOT`.
+`sky130_sram_macros` under `$PDK_ROOT`. The hand-off views' GDS step and
+their check read the GDS through KLayout's Python module, from the
+interpreter that `$PYTHON_EXE` names.

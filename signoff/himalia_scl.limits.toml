@@ -96,3 +96,8 @@ max = 40
 [[goal]]
 figure = "bench_cam_stall_cycles"
 max = 0
+
+# outline at RTL freeze: 3:2, 45% starting utilization (die 3083.84 x 2064.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6366600

@@ -56,30 +56,36 @@ foreach inst [$block getInsts] {
 puts "scan_stitch: [dict size $flops] scan flops"
 
 # Units of the chain order
-# A synchronizer's first stage is always followed by its own second stage, so no chain ends on it and
-# no other flop reads it.
-proc sync_key {name stage} { regsub {\$.*$} [string map [list $stage SYNC] $name] {} }
-set second_stage {}
-dict for {name flop} $flops {
-    if {[string match $::scan(sync_second) $name]} {
-        dict set second_stage [sync_key $name [string trim $::scan(sync_second) *]] $name
+# A synchronizer's first stage feeds its own second stage and nothing else (its scan input still holds
+# its own output here). The two are kept together, so that no chain ends on the first stage and no other
+# flop reads it.
+proc second_stage {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} { lappend loads $iterm }
     }
+    if {[llength $loads] != 1} { fail "synchronizer [$inst getName] drives [llength $loads] pins, not one second stage" }
+    set load [lindex $loads 0]
+    set partner [[$load getInst] getName]
+    if {[[$load getMTerm] getName] ne "D" || ![dict exists $::flops $partner]} {
+        fail "synchronizer [$inst getName] drives $partner/[[$load getMTerm] getName], not a second stage"
+    }
+    return $partner
 }
 set units {}
 set paired {}
 dict for {name flop} $flops {
-    if {$name in $paired} continue
-    if {[string match $::scan(sync_first) $name]} {
-        set key [sync_key $name [string trim $::scan(sync_first) *]]
-        if {![dict exists $second_stage $key]} { fail "synchronizer $name has no second stage" }
-        set partner [dict get $second_stage $key]
-        lappend paired $partner
-        lappend units [list [dict get $flop domain] [dict get $flop x] [dict get $flop y] [list $name $partner]]
-    } elseif {[string match $::scan(sync_second) $name]} {
-        continue
-    } else {
-        lappend units [list [dict get $flop domain] [dict get $flop x] [dict get $flop y] [list $name]]
+    if {![string match $::scan(sync_first) $name]} continue
+    set partner [second_stage [dict get $flop inst]]
+    if {[dict get $flops $partner domain] ne [dict get $flop domain]} {
+        fail "synchronizer $name and its second stage $partner are clocked apart"
     }
+    lappend paired $partner
+    lappend units [list [dict get $flop domain] [dict get $flop x] [dict get $flop y] [list $name $partner]]
+}
+dict for {name flop} $flops {
+    if {$name in $paired || [string match $::scan(sync_first) $name]} continue
+    lappend units [list [dict get $flop domain] [dict get $flop x] [dict get $flop y] [list $name]]
 }
 set listed [llength [concat {*}[lmap unit $units { lindex $unit 3 }]]]
 if {$listed != [dict size $flops]} {

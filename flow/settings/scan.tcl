@@ -11,9 +11,8 @@ set ::scan(length_spread) 1
 # Lockup latch, transparent while the launching clock is low.
 set ::scan(lockup_cell) sky130_fd_sc_hd__dlxtn_1
 
-# Synchronizer stages, by register name.
+# Synchronizer first stages, by register name; each is chained with the flop that it feeds.
 set ::scan(sync_first) *sync_stage1*
-set ::scan(sync_second) *sync_stage2*
 
 # scan_en tree: one buffer for each tile of flops, and one level above for every group of tiles.
 set ::scan(enable_tile) 150.0

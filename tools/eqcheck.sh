@@ -38,7 +38,7 @@ database=$(readlink -f "$database")
 # Reference from the RTL
 # The SRAM models only give the boxes their pins. scan_out is tied low in the RTL and carries the
 # chains in the netlist, so it is left out on both sides.
-gatesyn ref --top "$DESIGN_TOP" --threads "$threads" --lib "$cell_lib" \
+gatesyn ref --top "$DESIGN_TOP" --names slang --threads "$threads" --lib "$cell_lib" \
     --blackbox sky130_sram_1kbyte_1rw1r_32x256_8 --blackbox sky130_sram_2kbyte_1rw1r_32x512_8 \
     --remove-port scan_out --findings "$inputs/reference.findings" -o "$inputs/reference.v" \
     $RTL_FILES $models > "$work/reference.log" 2>&1 \

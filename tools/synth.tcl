@@ -42,7 +42,9 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
-read_rtl -top $top {*}$env(RTL_FILES)
+# Bits of unpacked arrays take the names that Yosys with slang gives them (-arrays bits), so that the
+# sign-off reader pairs the registers of multi-dimensional arrays such as the weight store's by name.
+read_rtl -top $top -arrays bits {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # Clock gates

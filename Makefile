@@ -44,7 +44,7 @@ $(STAMPS)/%.sum: FORCE
 SETUP_OUT := $(SETUP_DIR)/cells.tcl
 SETUP_VIEWS := $(SETUP_DIR)/cells.tcl $(SETUP_DIR)/layer_rc.tcl \
     $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(SETUP_DIR)/$(macro).lib $(SETUP_DIR)/$(macro).lef)
-INPUTS_setup := flow/setup.tcl \
+INPUTS_setup := flow/setup.tcl flow/settings/sram_pins.tcl \
     $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
     $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \

@@ -23,6 +23,7 @@ step signoff bash -c 'signoff run signoff/himalia_scl.toml --out build/signoff |
 step scan_shift make scan-check scan-check-bad
 step four_state make xcheck xcheck-bad
 step clock_tree make clock-check clock-check-bad
+step sram_slew make sram-slew-check sram-slew-check-bad
 step floorplan make floorplan-check floorplan-check-bad
 step correlation make correlation correlation-bad
 step handoff make handoff handoff-check handoff-check-bad

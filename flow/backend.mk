@@ -1,6 +1,6 @@
 # Clock tree to GDS, and the checks of the routed block
 
-.PHONY: cts route final clock-check clock-check-bad scan-check scan-check-bad names-check-bad signoff-full routed-picture
+.PHONY: cts route final clock-check clock-check-bad sram-slew-check sram-slew-check-bad scan-check scan-check-bad names-check-bad signoff-full routed-picture
 
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 FINAL_DIR := $(FLOW_DIR)/final
@@ -102,6 +102,26 @@ clock-check-bad: $(call stage_db,final)
 	    if grep -qF -- "$$expected" $(LOGS)/clock_check_bad.log; then echo "detected: $$expected"; \
 	    else echo "missed: $$expected"; status=1; fi; \
 	done < tests/cases/clock_tree_bad/expected.txt; exit $$status
+
+# Slew at the SRAM input pins, at ss in both modes, against flow/settings/sram_pins.tcl
+sram_slew_check = CHECK_DEF=$(1) $(call layout,checks/sram_pin_slew.tcl,$(2))
+
+sram-slew-check: $(call stage_db,final)
+	@mkdir -p $(LOGS)
+	@status=0; $(call sram_slew_check,$(FINAL_DEF),$(LOGS)/sram_slew.log) || status=$$?; \
+	grep -E "^(pins|scene|func|shift|FAIL|SRAM pin slew check)" $(LOGS)/sram_slew.log; \
+	if [ $$status -ne 0 ]; then echo "SRAM pin slew check failed, see $(LOGS)/sram_slew.log"; exit 1; fi
+
+# The check must fail on the committed bad case, with each expected finding.
+sram-slew-check-bad: $(call stage_db,final)
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/sram_slew_bad/mutate.tcl $(call sram_slew_check,$(FINAL_DEF),$(LOGS)/sram_slew_bad.log); then \
+	    echo "SRAM pin slew check passed the bad case"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(LOGS)/sram_slew_bad.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/sram_slew_bad/expected.txt; exit $$status
 
 # Netlist names: a net and an instance that share a name are refused by netlist readers. The bad case
 # is a two-buffer netlist whose first buffer drives a net of its own name.

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Technology set-up for sky130hd, made from the installed kit at build time.
 #   tclsh flow/setup.tcl OUTPUT_DIR
-# Everything written here only removes cells or tightens the kit's views.
+# Everything written here only removes cells, tightens the kit's views or states the project's own limits in them.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: setup.tcl OUTPUT_DIR"
@@ -134,9 +134,12 @@ dict for {name cells} $lists {
 spill [file join $out cells.tcl] $text
 
 # SRAM views
-# The kit's Liberty puts a 0.04 ns max_transition on the address and mask pins, which no cell can drive,
-# so repair_design stops on it. The run-time copy drops that line; the SDC's max_transition holds there instead.
+# The kit's Liberty puts a 0.04 ns max_transition on the address and mask pins, which no cell can drive
+# across the macro's edge, so repair_design stops on it. The run-time copy drops that line and gives every
+# input pin the project's limit instead (flow/settings/sram_pins.tcl), which repair then holds.
+source [file join [file dirname [info script]] settings sram_pins.tcl]
 set macro_pins {}
+set limited_pins {}
 foreach sram $srams {
     set lib_in [file join $sram_ref lib ${sram}_TT_1p8V_25C.lib]
     set lines [split [slurp $lib_in] \n]
@@ -155,6 +158,11 @@ foreach sram $srams {
             continue
         }
         lappend copy $line
+        if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+            set kind [expr {[regexp {^clk[0-9]$} $group] ? "clock" : "data"}]
+            lappend copy "${indent}max_transition : $::sram_pin_slew($kind) ;"
+            lappend limited_pins "$sram/$group $kind $::sram_pin_slew($kind)"
+        }
     }
     if {$dropped == 0} {
         puts stderr "setup: no 0.04 ns limit found in $lib_in; the kit's view has changed"
@@ -175,6 +183,11 @@ foreach sram $srams {
     spill [file join $out $sram.lef] $lef
 }
 spill [file join $out macro_pins.txt] "[join $macro_pins \n]\n"
+spill [file join $out sram_pin_limits.txt] "[join $limited_pins \n]\n"
+if {[llength $limited_pins] != 18} {
+    puts stderr "setup: expected 9 input pin groups on each SRAM, found [llength $limited_pins] in all"
+    exit 1
+}
 
 # Cell LEF
 # The kit's diode_2 gives its DIODE pin a gate area as well as a diffusion area. The antenna check then
@@ -239,4 +252,4 @@ foreach layer $layers {
 }
 spill [file join $out layer_rc.tcl] $rc
 
-puts "setup: [llength $in_liberty] cells classified, [llength $macro_pins] macro pin limits dropped, RC for [llength $layers] layers"
+puts "setup: [llength $in_liberty] cells classified, [llength $macro_pins] macro pin limits dropped, [llength $limited_pins] set, RC for [llength $layers] layers"

@@ -1,7 +1,9 @@
 # Himalia-SCL sign-off configuration
 include = "signoff/himalia_scl.limits.toml"
 design = "design.json"
-patience = 3
+# The equivalence proof of one weight-store mutant (scl_weight_store.sv:440) takes about 20 s on an idle
+# machine and ran out of its time once at patience 3 while layout runs shared the cores.
+patience = 6
 
 [files]
 synth = "build/flow/synth/himalia_scl.v"
@@ -30,11 +32,11 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/setup/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-# The kit's SRAM views limit the address and mask pins to a 0.04 ns slew, which no cell of the
-# library drives; the SDC's max_transition holds these pins instead.
+# The kit's SRAM views limit the address and mask pins to a 0.04 ns slew, the end of their
+# characterisation, which no cell of the library drives across the macro's edge.
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is below any cell's output slew"
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is below any cell's output slew at ss; the run-time views give every SRAM input pin the project's limit instead (0.3 ns, clock pins 0.25 ns, flow/settings/sram_pins.tcl), timing repair holds it, and make signoff's SRAM pin slew check fails above it at ss in both modes"
 
 # Scan
 [[inserted]]
@@ -99,11 +101,6 @@ from = ["u_cam_fifo.entry"]
 to = ["u_cam_fifo.rd_data"]
 modes = ["func"]
 reason = "FIFO words, written before the Gray write pointer that covers them crosses, and read only after it has"
-
-# Registers whose flattened names differ between synthesis and the reference reader
-[[retimed]]
-registers = ["u_weight_store.*"]
-reason = "synthesis flattens the weight store's multi-dimensional register arrays in another index order than the reference reader, so registers pair wrongly; the project's equivalence proof holds the stitched netlist equal to the RTL, and equiv holds the final netlist to the synthesized one"
 
 # Static IR
 # The chip's met5 continues across the block, so each met5 strap is fed at both of its ends on the

@@ -77,8 +77,10 @@ set_output_delay {*}$core -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
-# Each reset is asserted asynchronously and released through a synchronizer in its own domain, so the
-# ports carry no clock and their paths get a bound within one core period and no hold requirement.
+# Each reset pin is sampled only by synchronizer chains, in its own domain and in the neighbouring ones,
+# and every flop is reset synchronously from the end of its domain's chain. Assertion and release both
+# pass through the chains, so the pins carry no clock and need no hold check. The bound keeps each pin
+# within one core period of the first stages; the minimum reset lengths leave at least 32 ns for it.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cam_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cam_n hresetn}] ;# released through synchronizers, so no hold check
 

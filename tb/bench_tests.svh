@@ -970,6 +970,9 @@
     note($sformatf("%0d histogram reads during the saturating stream", hist_reads));
     case_exec(STOP_END);
     $display("FIGURE flag_latency_cycles %0d", latency_max);
+
+    // a saturating site halved while the search reads its bins
+    valley_halving();
   endtask
 
   // closed images -----------------------------------------------------------
@@ -1401,5 +1404,148 @@
     ahb_write_model(REG_CTRL, 32'h0);
     repeat (64)
       @(posedge clk_core);
+    read_site_table();
+  endtask
+
+  // halving between the search's bin reads ------------------------------------
+
+  localparam int          HALVE_LOW_BIN    = 2;
+  localparam int          HALVE_TOP_BIN    = 5;
+  localparam logic [23:0] HALVE_SETTLED    = 24'd106496;
+  localparam logic [23:0] HALVE_UNSETTLED  = 24'd139264;
+
+  // Search timing on the RTL, in tenths of a clk_core cycle: a visit that writes, one that
+  // stops at DECIDE, and the base lead. A trigger image is decided about one site row later
+  // for each site row further down, and a little later for each column.
+  localparam int HALVE_VISIT_WRITE  = 603;
+  localparam int HALVE_VISIT_PLAIN  = 418;
+  localparam int HALVE_LEAD_BASE    = -2430;
+  localparam int HALVE_SITE_ROW     = 928;
+  localparam int HALVE_SITE_COLUMN  = 16;
+
+  int          halve_pool [$];
+  bit          halve_in_pool [256];
+  int          halve_light [256];
+
+  // All 25 weights of a site at one value, no leakage, so the score is that value times the light.
+  task automatic write_flat_weights(input int site, input int value);
+    logic [31:0] word;
+    for (int k = 0; k < 8; k++) begin
+      word = (k < 6) ? {4{8'(value)}} : (k == 6) ? {24'd0, 8'(value)} : 32'd0;
+      if (model.ahb_read(16'h2000 + 16'(32 * site + 4 * k)) != word)
+        ahb_write_model(16'h2000 + 16'(32 * site + 4 * k), word);
+    end
+  endtask
+
+  // the flat weight that puts a site's score in the middle of a bin
+  function automatic int flat_weight(int site, int bin);
+    return (int'(model.hist_base) + (bin << model.hist_shift) + (1 << (model.hist_shift - 1)) + halve_light[site] - 1)
+           / halve_light[site];
+  endfunction
+
+  task automatic pool_images(input int bin, input int count);
+    foreach (halve_pool[i])
+      write_flat_weights(halve_pool[i], flat_weight(halve_pool[i], bin));
+    for (int i = 0; i < count; i++)
+      stream_segment(0, 0);
+    wait_flags_idle(20000.0);
+    foreach (halve_pool[i])
+      if (model.update_bin[halve_pool[i]] != bin)
+        fail($sformatf("bench: site %0d scored in bin %0d, meant for bin %0d", halve_pool[i], model.update_bin[halve_pool[i]], bin));
+  endtask
+
+  task automatic valley_halving();
+    scl_model probe;
+    logic [83:0] beats [$];
+    logic [31:0] rdata;
+    int target;
+    int marker;
+    int polls;
+    int plain_sites;
+    int pool_sites;
+    int lead;
+    int gap;
+    case_load("saturate");
+    case_exec(STOP_MARK1);
+    case_pristine = 0;
+
+    // light of each site in segment 0, from unit weights
+    probe = new();
+    probe.grid_x = model.grid_x;
+    probe.grid_y = model.grid_y;
+    probe.dark_offset = model.dark_offset;
+    probe.pixel_shift = model.pixel_shift;
+    for (int s = 0; s < 256; s++) begin
+      for (int b = 0; b < 25; b++)
+        probe.weight[s][b] = 8'd1;
+      probe.site_word[s] = 32'd0;
+    end
+    segment_beats(0, beats);
+    void'(probe.run_image(beats));
+    halve_pool.delete();
+    for (int s = 0; s < 256; s++) begin
+      halve_light[s] = int'(probe.site_score[s]);
+      halve_in_pool[s] = halve_light[s] >= 800 && halve_pool.size() < 48;
+      if (halve_in_pool[s])
+        halve_pool.push_back(s);
+    end
+    note($sformatf("%0d sites bright enough for bin %0d", halve_pool.size(), HALVE_TOP_BIN));
+
+    // pool sites settle at T in bin 3, the others have T in bin 0 and are left alone
+    ahb_write_model(REG_VALLEY_MIN, 32'd1);
+    for (int s = 0; s < 256; s++)
+      ahb_write_model(16'h4000 + 16'(4 * s), 32'd0);
+    foreach (halve_pool[i])
+      ahb_write_model(16'h4000 + 16'(4 * halve_pool[i]), {8'h80, HALVE_SETTLED});
+    ahb_write_model(REG_CTRL, 32'h1);
+
+    // counts 2, 1, 1 in bins 2 to 4, then bin 5 up to 255
+    pool_images(HALVE_LOW_BIN, 2);
+    pool_images(3, 1);
+    pool_images(4, 1);
+    pool_images(HALVE_TOP_BIN, 255);
+    read_site_table();
+
+    // one pool site enabled for each trigger image
+    foreach (halve_pool[i])
+      ahb_write_model(16'h4000 + 16'(4 * halve_pool[i]), {8'h00, HALVE_SETTLED});
+    for (int trial = 0; trial < halve_pool.size(); trial++) begin
+      target = halve_pool[trial];
+      marker = -1;
+      for (int back = 1; back < halve_pool.size() && marker < 0; back++)
+        if ((target - halve_pool[(trial + halve_pool.size() - back) % halve_pool.size()] + 256) % 256 >= 32)
+          marker = halve_pool[(trial + halve_pool.size() - back) % halve_pool.size()];
+      plain_sites = 0;
+      pool_sites = 0;
+      for (int s = (marker + 1) % 256; s != target; s = (s + 1) % 256)
+        if (halve_in_pool[s])
+          pool_sites++;
+        else
+          plain_sites++;
+      lead = HALVE_LEAD_BASE + HALVE_VISIT_PLAIN * plain_sites + HALVE_VISIT_WRITE * pool_sites
+             - HALVE_SITE_ROW * (target / 16) - HALVE_SITE_COLUMN * (target % 16);
+      gap = (3 * lead) / 40 + trial % 8 - 4;
+      ahb_write_model(16'h4000 + 16'(4 * target), {8'h80, HALVE_SETTLED});
+      ahb_write_model(16'h4000 + 16'(4 * marker), {8'h00, HALVE_UNSETTLED});
+      polls = 0;
+      do begin
+        ahb_read_value(16'h4000 + 16'(4 * marker), rdata);
+        polls++;
+        if (polls > 4000)
+          fail($sformatf("marker site %0d not moved by the search (%08h)", marker, rdata));
+      end while (rdata[23:0] != HALVE_SETTLED);
+      model.site_word[marker] = rdata;
+      stream_segment(0, (gap > 0) ? gap : 0);
+      wait_flags_idle(20000.0);
+
+      // any snapshot of the bins, before or after the halving, keeps T in bin 3
+      ahb_read_value(16'h4000 + 16'(4 * target), rdata);
+      if (rdata != {8'h80, HALVE_SETTLED})
+        fail($sformatf("site %0d word %08h after its bins were halved during the search, expected %08h",
+                       target, rdata, {8'h80, HALVE_SETTLED}));
+      ahb_write_model(16'h4000 + 16'(4 * target), {8'h00, HALVE_SETTLED});
+      for (int k = 0; k < 4; k++)
+        ahb_read_model(16'h8000 + 16'(16 * target + 4 * k));
+    end
     read_site_table();
   endtask

@@ -236,10 +236,10 @@ module himalia_scl_tb;
       fail({"unknown test ", test_name});
   end
 
-  // watchdog on simulated time; the longest run (valley) needs about 11 ms
+  // watchdog on simulated time; the longest run (collisions) needs about 18 ms
   initial begin
-    #20.0e6;
-    fail("watchdog: the run did not finish within 20 ms of simulated time");
+    #30.0e6;
+    fail("watchdog: the run did not finish within 30 ms of simulated time");
   end
 
 endmodule

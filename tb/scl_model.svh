@@ -47,6 +47,7 @@ class scl_model;
   bit          closed;
   int          grid_last_beat;
   int          update_bin [256];
+  longint      site_score [256];
 
   function new();
     for (int s = 0; s < 256; s++) begin
@@ -393,6 +394,7 @@ class scl_model;
         logic [3:0] nibble;
         s = 16 * r + c;
         update_bin[s] = -1;
+        site_score[s] = -1;
         occupied[s] = 0;
         final_site = raw_ok[r][c] && (r == 0 || raw_ok[r-1][c]) && (r == 15 || raw_ok[r+1][c])
                      && (c == 0 || raw_ok[r][c-1]) && (c == 15 || raw_ok[r][c+1]);
@@ -414,6 +416,7 @@ class scl_model;
             leak += longint'(weight[s][28]) * raw[r][c-1];
           leak = leak >>> 8;
           score = (raw[r][c] > leak) ? raw[r][c] - leak : 0;
+          site_score[s] = score;
           threshold = longint'(site_word[s][23:0]);
           guard = 512 * longint'(site_word[s][30:24]);
           occupied[s] = (score >= threshold);

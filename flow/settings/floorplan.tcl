@@ -30,7 +30,10 @@ set ::floorplan(line_buffer_channel) 120.0
 
 # Share of the spare width in each gap between the macro columns, west to east: the camera logic at the
 # west edge, line buffer to banks, between the banks, banks to the east column, and the east edge.
-set ::floorplan(column_gap_shares) {0.40 0.20 0.14 0.14 0.12}
+# About 220 nets cross the north strip through the channel between the banks. At a share of 0.14 (75 um)
+# it was the global router's tightest spot, which then sent the address logic of W0 and W1 round the
+# west end of W0 while the detailed router went straight through, so that estimate was 0.44 ns off.
+set ::floorplan(column_gap_shares) {0.34 0.20 0.20 0.14 0.12}
 
 # The router did best on SRAM columns whose top edge sits 0.8 um above a multiple of 6.9 um.
 set ::floorplan(sram_top_grid) 6.9

@@ -210,8 +210,10 @@ Flag words
 Rows leave in order, 0 to 15, one word for each site row of every image. A
 word is transferred on a ``clk_core`` edge where ``flag_valid`` and
 ``flag_ready`` are both high, and ``flag_data``, ``flag_row`` and
-``flag_image`` hold while ``flag_valid`` is high and ``flag_ready`` low. The
-block buffers four words. A word that finds the buffer full is dropped and
+``flag_image`` hold while ``flag_valid`` is high and ``flag_ready`` low.
+They also hold while ``flag_valid`` is low, so the three outputs change only
+at a transfer, at the edge where ``flag_valid`` rises, and at a core reset.
+The block buffers four words. A word that finds the buffer full is dropped and
 counted in ``DROP_COUNT``, and later words are not held back by it.
 
 With ``flag_ready`` held high, the word of row 15 is transferred within 40
@@ -290,6 +292,11 @@ carried to the core clock and back, then ends with OKAY, or ends with a
 two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
 high). A transfer that ends with ERROR changes nothing, except as noted
 under Resets.
+
+``ahb_hrdata`` carries the read data in the last cycle of an OKAY read. It
+changes only at the ``hclk`` edge that ends a transfer with OKAY, read or
+write, and holds its value at every other edge, through ERROR responses and
+resets. Its value after a write is undefined.
 
 A transfer gets ERROR when:
 
@@ -524,7 +531,8 @@ Core reset alone
 ^^^^^^^^^^^^^^^^
 
 ``rst_core_n`` clears every register to its reset value, clears the
-first-image valid bit, empties the flag buffer (``flag_valid`` low) and
+first-image valid bit, empties the flag buffer (``flag_valid`` low,
+``flag_row`` and ``flag_image`` zero, ``flag_data`` unchanged) and
 abandons any clear or valley search in progress. A clear cut short leaves
 the histograms partly cleared, so software must issue it again. The
 crossing FIFO is emptied on both sides, the image in progress is dropped

@@ -158,3 +158,78 @@
   function automatic bit ahb_okay_forbidden(realtime address_time);
     return ahb_core_seen && ahb_core_edges >= 5 && address_time <= core_release_time;
   endfunction
+
+  // Idle outputs
+  // Each block arms once its own reset has acted, because the power-up state is arbitrary.
+  bit          flag_port_armed = 0;
+  logic        flag_prev_valid;
+  logic        flag_prev_ready;
+  logic [63:0] flag_prev_data;
+  logic [3:0]  flag_prev_row;
+  logic        flag_prev_image;
+
+  // flag port: changes only with a transfer, a rising flag_valid or a core reset
+  always @(posedge clk_core) begin
+    bit transfer;
+    bit rising;
+    bit reset_clear;
+
+    if (flag_port_armed
+        && {flag_image, flag_row, flag_data} !== {flag_prev_image, flag_prev_row, flag_prev_data}) begin
+      transfer = flag_prev_valid && flag_prev_ready;
+      rising = !flag_prev_valid && flag_valid;
+      reset_clear = core_episode && !flag_valid && flag_row == 4'd0 && flag_image == 1'b0
+                    && flag_data === flag_prev_data;
+      if (!transfer && !rising && !reset_clear)
+        fail($sformatf("flag port changed with no transfer: valid %b ready %b row %0d image %b data %016h became valid %b row %0d image %b data %016h",
+                       flag_prev_valid, flag_prev_ready, flag_prev_row, flag_prev_image, flag_prev_data,
+                       flag_valid, flag_row, flag_image, flag_data));
+    end
+
+    // reset values
+    if (core_episode && core_low_edges >= 11) begin
+      flag_port_armed = 1;
+      if (flag_row !== 4'd0 || flag_image !== 1'b0)
+        fail($sformatf("flag_row %0d flag_image %b at clk_core edge %0d after rst_core_n fell, expected 0",
+                       flag_row, flag_image, core_low_edges));
+    end
+
+    flag_prev_valid = flag_valid;
+    flag_prev_ready = flag_ready;
+    flag_prev_data = flag_data;
+    flag_prev_row = flag_row;
+    flag_prev_image = flag_image;
+  end
+
+  // camera port: cam_ready falls only at the start of a reset
+  int          cam_pin_high_edges = 0;
+  logic        cam_prev_ready;
+
+  always @(posedge clk_cam) begin
+    if (!rst_cam_n || !rst_core_n)
+      cam_pin_high_edges = 0;
+    else
+      cam_pin_high_edges++;
+    if (checks_armed && cam_prev_ready && !cam_ready && cam_pin_high_edges > 4 && !core_episode)
+      fail($sformatf("cam_ready fell with no reset, %0d clk_cam edges after the last reset pin was low",
+                     cam_pin_high_edges));
+    cam_prev_ready = cam_ready;
+  end
+
+  // AHB read data: changes only at the edge that ends a transfer with OKAY
+  bit          hrdata_armed = 0;
+  logic        ahb_prev_hreadyout;
+  logic        ahb_prev_hresp;
+  logic [31:0] ahb_prev_hrdata;
+
+  always @(posedge hclk) begin
+    if (hrdata_armed && ahb_hrdata !== ahb_prev_hrdata
+        && !(!ahb_prev_hreadyout && !ahb_prev_hresp && ahb_hreadyout && !ahb_hresp))
+      fail($sformatf("ahb_hrdata changed from %08h to %08h outside the end of an OKAY transfer (hreadyout %b>%b, hresp %b>%b)",
+                     ahb_prev_hrdata, ahb_hrdata, ahb_prev_hreadyout, ahb_hreadyout, ahb_prev_hresp, ahb_hresp));
+    if (ahb_episode && ahb_low_edges >= 6)
+      hrdata_armed = 1;
+    ahb_prev_hreadyout = ahb_hreadyout;
+    ahb_prev_hresp = ahb_hresp;
+    ahb_prev_hrdata = ahb_hrdata;
+  end

@@ -207,12 +207,19 @@
       stream_segment(segment, 0);
     case_load("reset_values");
     case_pristine = 0;
+
+    // Hold flag_ready low so that the reset meets a buffered word on the flag port.
+    wait_image_beat(1, 1150);
+    set_flag_ready(2);
     wait_image_beat(1, 1300);
+    if (!flag_valid || (flag_row == 4'd0 && flag_image == 1'b0))
+      fail("no buffered word with a nonzero row or image on the flag port as the core reset starts");
     fork
       core_reset_pulse(600.0);
     join_none
     queue_after_ready_falls(0, 2, 1);
     #300.0;
+    set_flag_ready(0);
     traffic_on = 0;
     wait (!ahb_lock);
     if (traffic_errors == 0)

@@ -5,9 +5,19 @@ Himalia-SCL is delivered as one hard block, ``himalia_scl``, on sky130hd, with
 its nine SRAM macros inside. Its behaviour at the ports is specified in the
 Himalia-SCL interface, and its floorplan and clocking are in the Himalia-SCL
 design plan. These notes list what the chip must provide and what it gets.
+Figures measured on the current layout are marked "r12 layout", and sign-off
+figures name their run. Run r12 built the layout again from a new netlist,
+because synthesis now names the bits of unpacked arrays as the sign-off
+reader does, and with a wider channel between the weight banks. The die, the
+pin order and every layout figure therefore differ from r11.
 
 Ports
 -----
+
+The die is 3083.38 x 2064.48 um, with a core of 3063.14 x 2042.72 um. Signal
+pins sit on the die edge, on met3 on the west and east edges (0.8 x 0.3 um,
+at least 1.36 um apart) and on met2 on the north and south edges
+(0.14 x 0.485 um, at least 0.92 um apart).
 
 .. list-table::
    :header-rows: 1
@@ -17,35 +27,149 @@ Ports
      - ports
      - clock
      - external budget
-   * - west, centred
+   * - west, y 1032.58 to 1250.18 um
      - ``cam_valid``, ``cam_ready`` (out), ``cam_data[63:0]``, ``cam_sof``,
        ``cam_eol``, ``cam_image``, ``clk_cam``, ``rst_cam_n``
      - ``clk_cam``
      - 6.4 ns
-   * - east, between the site-table and upper histogram macros
+   * - east, y 1273.30 to 1410.66 um, between the site-table and upper
+       histogram macros
      - ``flag_valid`` (out), ``flag_ready``, ``flag_data[63:0]`` (out),
        ``flag_row[3:0]`` (out), ``flag_image`` (out)
      - ``clk_core``
      - 6.0 ns
-   * - north, centred
+   * - north, x 1027.87 to 1900.03 um
      - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``, ``ahb_hreadyout`` (out), ``ahb_hresp`` (out),
        ``ahb_hrdata[31:0]`` (out), ``hclk``, ``hresetn``
      - ``hclk``
      - 9.0 ns
-   * - southwest corner
-     - ``clk_core``, ``rst_core_n``
+   * - south, x 98.67 and 99.59 um, near the southwest corner
+     - ``rst_core_n``, ``clk_core``
      -
      -
-   * - south
+   * - south, x 1027.87 to 2055.51 um
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
        (out)
      - see Scan
      - 8.0 ns
 
-The exact pin positions are set from the final outline and are given by the
-LEF view. Every output leaves from a register.
+Every output leaves from a register. ``ahb_htrans[0]`` is not read, because a
+slave of single transfers treats SEQ like NONSEQ and BUSY like IDLE.
+
+Pin order
+^^^^^^^^^
+
+The floorplan gives each group a stretch of its edge (the middle third of the
+west, north and south edges, the gap between the site-table and upper
+histogram macros less 40 um at each end on the east, and 40 to 100 um from
+the west end of the south edge for ``clk_core`` and ``rst_core_n``). The
+placer then orders the pins within that stretch by wire length, so bus bits
+are not in sequence. The tables give the order in the r12 layout, south to
+north on the west and east edges and west to east on the north and south
+edges. Bits of one bus are written together where they meet along the edge.
+The LEF view has the exact shapes.
+
+West edge, met3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - y (um)
+     - pins, in order
+   * - 1032.58
+     - ``clk_cam``
+   * - 1042.10
+     - ``rst_cam_n``
+   * - 1072.02 to 1081.54
+     - ``cam_image``, ``cam_eol``
+   * - 1130.50 to 1250.18
+     - ``cam_valid``, ``cam_ready`` (out), ``cam_data[33, 1, 48, 17, 32, 16, 49, 0, 8, 34, 18, 50, 2, 35, 3, 51, 19]``, ``cam_sof``, ``cam_data[4, 36, 20, 52, 7, 40, 37, 39, 9, 41, 47, 63, 24, 61, 56, 38, 23, 15, 55, 31, 30, 14, 10, 28, 58, 59, 54, 60, 21, 29, 22, 43, 12, 27, 11, 44, 46, 6, 62, 13, 45, 42, 25, 5, 53, 26, 57]``
+
+North edge, met2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - x (um)
+     - pins, in order
+   * - 1027.87
+     - ``ahb_htrans[0]``
+   * - 1290.99 to 1292.83
+     - ``ahb_hwdata[22, 23, 25]``
+   * - 1304.79
+     - ``ahb_hwdata[30]``
+   * - 1430.83
+     - ``ahb_hwdata[26]``
+   * - 1483.27 to 1528.35
+     - ``ahb_hwdata[7, 28, 27, 9, 10]``, ``ahb_haddr[7, 6, 9]``, ``ahb_hwdata[11]``, ``ahb_haddr[8]``, ``ahb_hwdata[31, 14, 15, 29, 8, 13, 20, 12, 6, 24]``
+   * - 1539.39 to 1568.83
+     - ``ahb_haddr[11, 12]``, ``ahb_hwdata[3]``, ``ahb_haddr[10]``, ``ahb_hrdata[4, 29]`` (out), ``ahb_haddr[13]``, ``ahb_hwdata[21]``, ``ahb_haddr[15, 14]``, ``ahb_hrdata[17]`` (out), ``ahb_hwdata[2, 5]``, ``ahb_hsize[0, 1]``, ``ahb_hwdata[1, 18]``
+   * - 1569.75
+     - ``hresetn``
+   * - 1571.59 to 1586.31
+     - ``ahb_hwdata[17]``, ``ahb_hrdata[28]`` (out), ``ahb_hwdata[4]``, ``ahb_haddr[1]``, ``ahb_hsize[2]``, ``ahb_haddr[2]``, ``ahb_hready``, ``ahb_hsel``, ``ahb_haddr[3]``, ``ahb_hwrite``, ``ahb_htrans[1]``, ``ahb_haddr[5]``, ``ahb_hreadyout`` (out), ``ahb_haddr[0, 4]``, ``ahb_hwdata[0]``, ``ahb_hresp`` (out)
+   * - 1589.07
+     - ``hclk``
+   * - 1591.83 to 1594.59
+     - ``ahb_hwdata[16]``, ``ahb_hrdata[15]`` (out), ``ahb_hwdata[19]``
+   * - 1647.95
+     - ``ahb_hrdata[2]`` (out)
+   * - 1686.59 to 1704.99
+     - ``ahb_hrdata[22, 23, 7, 9, 5]`` (out)
+   * - 1727.99 to 1735.35
+     - ``ahb_hrdata[18, 27]`` (out)
+   * - 1746.39 to 1749.15
+     - ``ahb_hrdata[3, 31]`` (out)
+   * - 1768.47
+     - ``ahb_hrdata[14]`` (out)
+   * - 1784.11 to 1796.99
+     - ``ahb_hrdata[26, 21, 8, 20]`` (out)
+   * - 1814.47 to 1821.83
+     - ``ahb_hrdata[13, 11]`` (out)
+   * - 1835.63 to 1841.15
+     - ``ahb_hrdata[16, 0, 12]`` (out)
+   * - 1853.11
+     - ``ahb_hrdata[19]`` (out)
+   * - 1865.99 to 1877.95
+     - ``ahb_hrdata[6, 10, 25]`` (out)
+   * - 1891.75 to 1900.03
+     - ``ahb_hrdata[1, 24, 30]`` (out)
+
+East edge, met3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - y (um)
+     - pins, in order
+   * - 1273.30 to 1410.66
+     - ``flag_valid`` (out), ``flag_image`` (out), ``flag_row[3, 2]`` (out), ``flag_ready``, ``flag_row[0, 1]`` (out), ``flag_data[55, 53, 52, 54, 59, 28, 30, 57, 31, 58, 50, 56, 48, 49, 51, 29, 44, 46, 45, 61, 47, 60, 18, 16, 63, 62, 17, 19, 37, 25, 39, 26, 38, 36, 8, 27, 24, 22, 11, 10, 20, 9, 23, 21, 5, 6, 4, 13, 33, 7, 35, 15, 42, 41, 12, 40, 1, 3, 34, 0, 32, 2, 43, 14]`` (out)
+
+South edge, met2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - x (um)
+     - pins, in order
+   * - 98.67
+     - ``rst_core_n``
+   * - 99.59
+     - ``clk_core``
+   * - 1027.87 to 1028.79
+     - ``scan_in[0, 1]``
+   * - 1470.39
+     - ``scan_en``
+   * - 1534.79 to 1544.91
+     - ``scan_out[6, 7, 3, 2, 1, 5, 0, 4]`` (out)
+   * - 2045.39 to 2055.51
+     - ``scan_in[2, 3, 4, 5, 6, 7]``, ``scan_mode``
 
 Clocks and port budgets
 -----------------------
@@ -76,35 +200,130 @@ Clocks and port budgets
      - 40.0 ns
 
 The three clocks are asynchronous to each other, and every crossing between
-them is made inside the block. Setup is timed at ss, 1.60 V, 100 C, and hold
-also at ff, both with 5% OCV.
+them is made inside the block. Sign-off times setup and hold at ss (1.60 V,
+100 C), tt and ff, with 5% OCV on cells and wires.
 
 The external budget in the port table is the chip's share of the period. The
 chip may use up to that time from its launching edge to an input pin, or from
 an output pin to its capturing flop, setup included. The minimum delay is 0 ns
-on both, for hold. The budgets are referred to the mean arrival of the clock
-at the block's registers, so the chip's clock tree must be balanced against
-the block's own insertion delay (at most 3.5 ns for ``clk_core``), which the
-Liberty view carries. The block assumes inputs driven by a
-``sky130_fd_sc_hd__buf_4`` and a load of 15 fF on every output, or 40 fF on
-the ``flag_*`` outputs, which cross the die to the rearrangement controller.
+on both, for hold. The block's own hold margin behind that minimum is small
+at the camera inputs, where the worst hold path of run r12 starts
+(``cam_data[43]``, +0.051 ns at ff). The budgets are referred to the mean arrival of the clock
+at the block's port registers, so the chip's clock tree must be balanced
+against the block's own insertion delay, given below. The block assumes
+inputs driven by a ``sky130_fd_sc_hd__buf_4`` and a load of 15 fF on every
+output, or 40 fF on the ``flag_*`` outputs, which cross the die to the
+rearrangement controller.
+
+Clock insertion delay
+^^^^^^^^^^^^^^^^^^^^^
+
+The specification limits the ``clk_core`` insertion delay to 3.5 ns and its
+skew to 0.6 ns over all sinks, the 18 SRAM clock pins included. The table
+gives the delay from the ``clk_core`` pin to its 8,901 sinks (8,883
+registers and latches and the 18 SRAM clock pins) in the r12 layout. It was
+timed with OpenROAD on the final DEF and the flow's extraction of each corner
+(``build/flow/final/himalia_scl.<corner>.spef``), one corner per session, with
+``constraints/func.sdc`` and propagated clocks. The first three columns take
+an ideal edge at the pin, with the ``set_driving_cell`` lines removed, as in
+the Liberty views. The early minimum and late maximum include the 5% OCV
+derate, and the mean is taken midway between early and late. The last
+column is the clock-tree check (``make clock-check``, run r12), which keeps
+the ``buf_4`` driver of the SDC on the clock port. Its skew at ss, 0.596 ns,
+is 4 ps inside the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 32
+
+   * - corner
+     - early minimum (ns)
+     - mean (ns)
+     - late maximum (ns)
+     - clock-tree check, ``buf_4`` driver, late (ns)
+   * - ss_100C_1v60
+     - 2.18
+     - 2.57
+     - 3.01
+     - 2.66 to 3.26, skew 0.596
+   * - tt_025C_1v80
+     - 1.24
+     - 1.45
+     - 1.66
+     - 1.52 to 1.80, skew 0.285
+   * - ff_n40C_1v95
+     - 0.85
+     - 0.99
+     - 1.12
+     - 1.04 to 1.21, skew 0.175
+
+The Liberty views carry the same tree without the derate, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` against
+the input transition. At a 0 ns transition the rising edge gives 2.30 to
+2.87 ns at ss, 1.31 to 1.58 ns at tt and 0.90 to 1.06 ns at ff (r12 layout).
+A slower edge at the pin adds to these, up to 0.39 ns at ss for a 1 ns
+transition. The port budgets refer to sign-off's mean arrival at the 297
+``clk_core`` port registers, with the ``buf_4`` driver: 2.87 ns at ss, 1.63 ns
+at tt and 1.11 ns at ff (run r12). For the other clocks the same mean is
+1.31 ns (``clk_cam``) and 1.49 ns (``hclk``) at ss.
 
 Resets
 ------
 
 The three resets are active low and may be asserted alone or together, in any
-order. Each acts inside the block only after its own synchronizer, so all
-three clocks must run throughout every reset and until the block is out of it.
-A reset must stay low for at least 200 ns (``rst_core_n``) or 150 ns
-(``rst_cam_n``, ``hresetn``). A shorter pulse may have no effect, or a partial
-one. What each reset clears, and when the ports work again, is given in the
+order. Each reset pin is sampled by a chain of flops in its own clock, so
+both its assertion and its release act inside the block only after that
+synchronizer. No flop has an asynchronous reset pin, and every flop is reset
+synchronously. The pin itself may change at any time relative to the clocks,
+but all three clocks must run throughout every reset and until the block is
+out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - pin
+     - minimum low
+     - acts after
+     - covers
+   * - ``rst_core_n``
+     - 200 ns
+     - 9 ``clk_core`` edges
+     - 108 ns in its own domain and three ``hclk`` cycles (60 ns)
+   * - ``rst_cam_n``
+     - 150 ns
+     - 5 ``clk_cam`` edges
+     - 80 ns and three ``clk_core`` cycles (36 ns)
+   * - ``hresetn``
+     - 150 ns
+     - 4 ``hclk`` edges
+     - 80 ns and three ``clk_core`` cycles (36 ns)
+
+The derivation of the minimums is given in the Himalia-SCL design plan,
+section Resets. A shorter pulse may have no effect, or a partial one.
+
+A typical power-up sequence is as follows:
+
+#. Start all three clocks, and hold all three resets low.
+#. Keep ``rst_core_n`` low for at least 200 ns, and ``rst_cam_n`` and
+   ``hresetn`` for at least 150 ns, all counted with the clocks running.
+#. Release the resets, in any order.
+#. Start AHB transfers from the fifth ``hclk`` rising edge after ``hresetn``
+   rises, and no earlier than 400 ns after ``rst_core_n`` rises, because an
+   earlier transfer may get ERROR.
+#. Send images once ``cam_ready`` is high, which is within 1 us of the last
+   of ``rst_core_n`` and ``rst_cam_n`` rising.
+
+The fifth-edge count assumes ``hresetn`` is released shortly after an
+``hclk`` rising edge, as an AHB reset controller does. A release inside the
+setup window of an edge can be seen one edge later, so a system that releases
+``hresetn`` asynchronously should wait for the sixth edge. What each reset
+clears, and when the ports work again after a reset alone, is given in the
 Himalia-SCL interface, section Resets.
 
-After ``hresetn`` rises, the master may start a transfer from the fifth
-``hclk`` rising edge. That count assumes ``hresetn`` is released shortly after
-an ``hclk`` rising edge, as an AHB reset controller does. A release inside the
-setup window of an edge can be seen one edge later, so a system that releases
-``hresetn`` asynchronously should wait for the sixth edge.
+The constraints give each reset pin a 12.0 ns maximum delay to its first
+flops and no hold check. The chip needs no timing relation between a reset
+and any clock.
 
 Power
 -----
@@ -112,18 +331,32 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, for the chip's 1.8 V core
 supply. Inside, the standard cells' ``VPWR`` and ``VPB`` and the macros'
 ``vccd1`` connect to ``VDD``, and ``VGND``, ``VNB`` and the macros' ``vssd1``
-to ``VSS``. The cell rails
-are on met1, the block's straps on met4 (vertical) and met5 (horizontal). Met5
-is shared with the chip. The block's met5 straps are its supply pins, and the
-chip connects its grid to them. The block uses every layer up to met5, so the
-chip routes no signals over it.
+to ``VSS``. The cell rails are on met1 (0.48 um), with straps on met4
+(vertical, 1.6 um wide at a 27.14 um pitch) and met5 (horizontal, 1.6 um wide
+at a 27.2 um pitch for each net). Met5 is shared with the chip.
 
-The block's static IR drop is limited to 3% on each rail, measured from its
-met5 pins, with each SRAM taken at 6 mW. The chip's own drop down to those
-pins adds to it and must fit in the chip's share of the supply budget. The
-block's power on the workload run is about 124 mW at the typical corner, of
-which the nine SRAMs take 83 mW (sign-off's estimate, since the SRAMs have
-typical views only), and its static drop is 0.36% (run r06).
+The block's met5 straps are its supply pins. There are 75 for each net, each
+running from x = 10.12 to 3073.26 um. ``VSS`` straps are centred at
+y = 24.48 + 27.2 k um and ``VDD`` straps at y = 38.08 + 27.2 k um
+(k = 0 to 74), so the last ones are at 2037.28 and 2050.88 um. The chip
+continues its met5 grid across the block on these straps and connects to
+every strap at both ends. The LEF view obstructs every layer up to met5 over
+the whole die, so the chip routes no signals over the block.
+
+Static IR drop was signed off with the straps fed as the chip feeds them. The
+feed points (``signoff/himalia_scl.toml``, section ``[power]``) are both ends
+of every strap, at x = 20.00 um and x = 3050.00 um, 150 points for each net.
+They sit a little inside the strap ends so that a small change of the outline
+keeps them on the straps. With every SRAM taken at 6 mW, the drop is 0.34%
+on ``VDD`` and 0.36% on ``VSS`` (6.45 mV), both worst at the W1 weight bank
+(``u_weight_store.u_bank1.u_macro``), against a limit of 3% from the met5
+pins (run r12). The chip's own drop down to those pins adds to it and must
+fit in the chip's share of the supply budget.
+
+The block's power on the workload run is 124 mW at the typical corner, of
+which the nine SRAMs take 83 mW (run r12). That is about 9.3 mW for each
+SRAM, more than the 6 mW that the IR analysis assumed. Both SRAM figures are
+estimates, since the SRAMs have typical views only.
 
 Scan
 ----
@@ -148,14 +381,113 @@ Scan
      - out
      - chain outputs, chain i ends at ``scan_out[i]``
 
-Shift runs with ``scan_en`` and ``scan_mode`` high at 25 MHz on all three
-clock ports, with 8.0 ns input and output budgets on every port. The eight
-chains have near-equal length, with lockup latches where a chain changes clock
-domain. The chains hold 1,207 or 1,208 flops each. Shift is the only test mode that
-is timed. The chains exist only in the layout, so ``scan_out`` is 0 in the RTL
-and a chip simulation with the RTL sees no chains. The macros are not in the
-chains. The weights and the site table can be written and read back over AHB,
-and the histograms cleared and read.
+The flow stitches the 9,662 flops into eight chains of 1,207 or 1,208 flops
+(``flow/scan_stitch.tcl``). Each chain starts and ends in ``clk_core`` and
+carries an eighth of the ``clk_cam`` and ``hclk`` flops in between, so it
+passes from ``clk_core`` to ``clk_cam`` to ``hclk`` and back to ``clk_core``,
+with a lockup latch at each change (24 in all in the r12 layout). The chain
+order is in the netlist and in ``build/flow/reports/stitch.chains.tsv``. The
+inversions along a chain depend on the layout. The r11 layout had an even
+number in every chain and the r12 layout has none, so a pattern generator
+must trace the chains from the netlist of the layout it tests. The macros are
+not in the chains. The weights and the site table can be written and read
+back over AHB, and the histograms cleared and read.
+
+Shift runs at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode`` held high
+(``constraints/shift.sdc``). All three clock ports must be driven from one
+shift clock, since the mode times them as edges of one source and the
+lockup latches absorb the difference between the trees. Any skew that the
+chip adds between the three clock pins is not covered by the block's
+sign-off. Every port has an 8.0 ns input and output budget in shift, and
+``scan_in`` and ``scan_out`` are timed against ``clk_core``. In the
+functional mode ``scan_en`` and ``scan_mode`` are held at 0 by case
+analysis, and the chip must hold them low.
+
+``checks/scan_chains.tcl`` traces every chain from its ``scan_in`` port to
+its ``scan_out`` port on the final DEF, and a simulation of the netlist shifts
+through every chain (``make scan-check``). In run r12 the eight chains held
+all 9,662 scan flops, and 9,730 bits were shifted with 0 wrong. Shift is the
+only test mode that is timed, with +9.47 ns of setup slack at ss and
++0.051 ns of hold at ff (run r12). The chains exist only in the layout, so
+``scan_out`` is 0 in the RTL and a chip simulation with the RTL sees no
+chains.
+
+SRAM timing
+-----------
+
+The kit has typical Liberty views only for the SRAM macros, and the flow
+uses them at every corner. The constraints therefore give the SRAM cells
+twice the derate of the standard cells, 0.90 early and 1.10 late against
+0.95 and 1.05 (``constraints/func.sdc``, ``constraints/shift.sdc``). Every
+figure in these notes and in the Liberty views that involves a path through
+an SRAM is an estimate, and so are the SRAMs' power and IR figures.
+
+The SRAM views are also characterised for input slews up to 0.04 ns only, so
+every figure through the macros is extrapolated beyond their tables. The
+run-time SRAM views give every SRAM input pin a slew limit to bound that
+extrapolation: 0.30 ns on the data, address and control pins and 0.25 ns on
+the clock pins (``flow/settings/sram_pins.tcl``). Timing repair holds these
+limits. ``make sram-slew-check`` (``checks/sram_pin_slew.tcl``) times the final
+layout at ss in both modes with the flow's extraction, reports the worst slew
+of each pin group and fails on any pin above its limit. Its bad case
+(``tests/cases/sram_slew_bad``) weakens the drivers of the address and
+``clk1`` pins of one histogram SRAM, and the check then fails on both. In run
+r12 the worst slews were the same in the functional and shift modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 16 46
+
+   * - pin group
+     - pins
+     - limit (ns)
+     - worst at ss (ns)
+     - worst pin
+   * - ``addr0``
+     - 78
+     - 0.30
+     - 0.150
+     - ``u_histogram.u_hist0.u_macro/addr0[0]``
+   * - ``addr1``
+     - 78
+     - 0.30
+     - 0.169
+     - ``u_line_buffer.u_ram1.u_macro/addr1[3]``
+   * - ``clk0``
+     - 9
+     - 0.25
+     - 0.212
+     - ``u_weight_store.u_bank1.u_macro/clk0``
+   * - ``clk1``
+     - 9
+     - 0.25
+     - 0.146
+     - ``u_decision.u_site_table.u_macro/clk1``
+   * - ``csb0``
+     - 9
+     - 0.30
+     - 0.154
+     - ``u_line_buffer.u_ram1.u_macro/csb0``
+   * - ``csb1``
+     - 9
+     - 0.30
+     - 0.115
+     - ``u_weight_store.u_bank2.u_macro/csb1``
+   * - ``din0``
+     - 288
+     - 0.30
+     - 0.183
+     - ``u_histogram.u_hist0.u_macro/din0[6]``
+   * - ``web0``
+     - 9
+     - 0.30
+     - 0.117
+     - ``u_weight_store.u_bank1.u_macro/web0``
+   * - ``wmask0``
+     - 36
+     - 0.30
+     - 0.166
+     - ``u_histogram.u_hist1.u_macro/wmask0[3]``
 
 Hand-off views
 --------------
@@ -163,8 +495,7 @@ Hand-off views
 The block is handed to the chip as the views below. All of them are written
 from the routed database of the final stage, and they go to
 ``build/handoff/``. ``make handoff`` builds them, and the layout before them,
-from a clean checkout in about two and a half minutes, of which the views take
-20 seconds.
+from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +538,14 @@ Each Liberty view is written in a session that loads only its own corner's
 cell library, from ``constraints/func.sdc`` with the ``set_driving_cell``
 lines taken out at build time. A view written with other corners loaded can
 take another corner's clock latency or voltage, and a driving cell on the
-clock ports would be counted into every arc. Scan shift has no Liberty view.
-The chip times it on the netlist with the ``shift`` SDC and the SPEF.
+clock ports would be counted into every arc. The views carry no OCV derate.
+Scan shift has no Liberty view. The chip times it on the netlist with the
+``shift`` SDC and the SPEF.
 
-On the current layout ``flag_valid`` leaves the block 3.59 ns after
-``clk_core`` at ss, 1.98 ns at tt and 1.34 ns at ff, at the smallest load in
-the tables. The kit has only typical timing views for the SRAM macros, so
-every figure in the Liberty views that involves them is an estimate.
+In the r12 layout ``flag_valid`` leaves the block 3.61 ns after ``clk_core``
+at ss, 1.99 ns at tt and 1.32 ns at ff, at a 0 ns clock transition and the
+smallest load in the tables. At the 40 fF that the constraints assume it is
+3.83, 2.12 and 1.42 ns.
 
 ``make handoff-check`` reads every view, fails on any file that it can't
 parse, and compares:
@@ -235,4 +567,33 @@ A fast view with the slow view's clock-to-output is the sign of a view
 written with several corners loaded. ``make handoff-check-bad`` runs the
 check on a corrupted copy of the views (a renamed pin, the slow Liberty view
 over the fast one, a bus one bit short, a wider outline, an empty SPEF and a
-missing SDC, among others) and requires every expected finding.
+missing SDC, among others) and requires every expected finding. The check
+passed on the views of run r12. The bad case missed its die-size finding in
+that run, because the expected line still held the r11 die width. That line
+no longer holds the figure, and the bad case then gave all 16 expected
+findings on the r12 views.
+
+Open items
+----------
+
+The block is not signed off. In run r12 the mutant score stayed open at 25
+of 30 mutants caught over all modules where 26 are needed (control logic
+passes with 15 of 20). The survivors change nothing that the ports show
+within the specification. The record check also failed in that run, only
+because the recorded figures (``runs/signoff.csv``) were still those of r11,
+and they were then renewed from the same layout.
+The other 28 checks passed in run r12, among them setup (+0.615 ns at ss,
+from ``u_correction.final_score[24]`` to ``u_decision.e_nibble[1][1]``), hold
+(+0.051 ns at ff, from the input ``cam_data[43]`` to
+``u_cam_in.beat_data[43]``), DRC, LVS, antennas and IR.
+
+For the chip, the following remain open or unchecked:
+
+* every figure on a path through an SRAM is an estimate, extrapolated beyond
+  the input slews of the SRAM views (see SRAM timing);
+* static IR was analysed with 6 mW per SRAM, below the workload's own
+  estimate of about 9.3 mW;
+* the shift mode assumes no skew between the three clock pins;
+* the pin order and every "r12 layout" figure here hold for the r12 views
+  only, and must be taken again from the new views if the layout is built
+  again.

@@ -129,3 +129,13 @@ where the sign-off column names a run.
      - 0
      - 46.2% of 6.26 mm2, 39,001 cells
      - r11_signoff.rst
+   * - r12
+     - 82b0196
+     - whole sign-off run on a new layout: array names, SRAM pin limits, 107 um bank channel
+     - +0.615
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 46.3% of 6.26 mm2, 37,883 cells
+     - r12_signoff.rst

@@ -164,11 +164,14 @@ The fourth attempt built the timing into the tests and checks the ports on every
   four locally broken RTL copies and catches none of the survivors.
 
 The count stays at 25 of 30, because the weight-store mutant at ``scl_weight_store.sv:440`` survived
-this time. Its proof finished in r08 and r11 (the mutant changes no output, and its redraw was
-caught) and ran out in r09, in a bench-and-mutants run of this session and in r12, on a machine
-with nothing else running. Its command carries a fixed ``prlimit --cpu=20`` at patience 3 and at
-patience 6, so raising patience did not give the proof more time, and the verdict still moves from
-run to run. With it proved, the count is 26.
+this time. It changes no output: its proof finished in r08 and r11, and its redraw was caught. Its
+command carries a fixed ``prlimit --cpu=20`` at patience 3 and at patience 6, so raising patience
+gives the proof no more time. With the r12 netlist in place the proof is a larger one and runs out
+in every run: in r12, in two runs of the function checks alone (one on an idle machine), and in one on a
+clean checkout after synthesis. A run of the function checks on a clean checkout before synthesis,
+with no netlist at ``files.synth``, proved it in 18 s and counted 26 of 30. So the verdict follows
+the netlist, not the machine's load, and the continuous integration now runs the function checks
+after synthesis, as the full sign-off does. With the proof finished the count would be 26.
 
 .. list-table::
    :header-rows: 1

@@ -72,12 +72,12 @@ Closed:
 
 Open (it stands in `signoff/pending` with its figure):
 
-* **mutants**: 25 of 30 caught over all modules in r12, 26 needed. The
-  equivalence proof of one weight-store mutant (`scl_weight_store.sv:440`),
-  which changes no output, finished in r08 and r11 and then the count was 26
-  with its redraw; it ran out in r09 and r12 under a fixed 20 s CPU limit
-  that the configuration's patience does not raise. Four attempts have missed
-  the other four survivors: the bench written from the specification, tests
+* **mutants**: 25 of 30 caught over all modules in r12, 26 needed. One
+  weight-store mutant (`scl_weight_store.sv:440`) changes no output, but with
+  the synthesized netlist in place its equivalence proof runs out of a fixed
+  20 s CPU limit that the configuration's patience does not raise; without a
+  netlist it finishes and the count is 26. Four attempts have missed the
+  other four survivors: the bench written from the specification, tests
   aimed at each survivor, traces of each trigger over all runs, and tests
   with the timing built in plus a check of every output on every edge. They
   change nothing that the ports show within the specification
@@ -91,7 +91,7 @@ at the freeze, 3083.84 x 2064.48 um.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vector reproduction, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, equivalence of that netlist with the RTL, the four-state reset check, and sign-off's early run |
+| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench, coverage and mutant checks, equivalence of that netlist with the RTL, the four-state reset check, and sign-off's early run |
 | `make place` | synthesis, floorplan, scan, power grid and placement (outputs in `build/flow/`) |
 | `make final` | the rest of the flow: clock tree, repair, routing, fill, extraction, the ECO stage (a copy when no endpoint misses, else one repair round on the routed block) and the GDS |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die) |

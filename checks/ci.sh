@@ -33,9 +33,9 @@ signoff_step() {
 step model python3 model/test_model.py
 step vectors bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases > /dev/null && ls build/ci/cases | grep -q . && for case in build/ci/cases/*; do diff -r "$case" "tests/cases/${case##*/}" || exit 1; done'
 step flow make gpl CHECKED_STAGE=stitch
-# One weight-store mutant's proof ends otherwise with the synthesized netlist in place than without it
-# (runs/r12_signoff.rst), so the function checks run after synthesis, as in the full sign-off.
-signoff_step signoff_function signoff/himalia_scl.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+# The mutant check is left to the full sign-off: its verdict on one weight-store mutant changes from
+# run to run of the same commit (runs/r13_release.rst), so it can't gate a landing either way.
+signoff_step signoff_function signoff/himalia_scl.toml --only lock,design,bench,coverage --out build/signoff_ci
 step floorplan_check make floorplan-check floorplan-check-bad CHECKED_STAGE=stitch
 step flow_check_bad make flow-check-bad CHECKED_STAGE=stitch
 step names_check_bad make names-check-bad

@@ -139,3 +139,13 @@ where the sign-off column names a run.
      - 0
      - 46.3% of 6.26 mm2, 37,883 cells
      - r12_signoff.rst
+   * - r13
+     - c41b21f
+     - release 1.0 from a clean checkout: make signoff and the release run
+     - +0.615
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 46.3% of 6.26 mm2, 37,883 cells
+     - r13_release.rst

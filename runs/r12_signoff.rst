@@ -166,12 +166,11 @@ The fourth attempt built the timing into the tests and checks the ports on every
 The count stays at 25 of 30, because the weight-store mutant at ``scl_weight_store.sv:440`` survived
 this time. It changes no output: its proof finished in r08 and r11, and its redraw was caught. Its
 command carries a fixed ``prlimit --cpu=20`` at patience 3 and at patience 6, so raising patience
-gives the proof no more time. With the r12 netlist in place the proof is a larger one and runs out
-in every run: in r12, in two runs of the function checks alone (one on an idle machine), and in one on a
-clean checkout after synthesis. A run of the function checks on a clean checkout before synthesis,
-with no netlist at ``files.synth``, proved it in 18 s and counted 26 of 30. So the verdict follows
-the netlist, not the machine's load, and the continuous integration now runs the function checks
-after synthesis, as the full sign-off does. With the proof finished the count would be 26.
+gives the proof no more time. The problem that the proof gets differs from run to run: in r12 and
+in three runs of the function checks it was a larger one and ran out, while a run of the function
+checks on a clean checkout before synthesis proved it in 18 s and counted 26 of 30. The release
+run r13 then proved it with the netlist in place, so the netlist is not what decides it
+(``runs/r13_release.rst`` counts the runs).
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,10 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. **Release 1.0 of the block is not signed off**: its
-sign-off ends SIGNOFF OPEN with one item open, the mutant bar (25 of 30
-mutants caught, 26 needed; see Status).
+array controller. **Release 1.0 (commit c41b21f) is not signed off**: in its
+release run one check does not pass, the mutant check, whose verdict changes
+from run to run of the same commit (25 or 26 of 30 mutants caught, 26
+needed; see Status).
 
 The block takes camera images of a 16 x 16 atom array over a 64-bit stream,
 scores every site with its own 5 x 5 point-spread weights, corrects each score
@@ -18,12 +19,15 @@ is one flat level, `himalia_scl`, on sky130hd with nine SRAM macros and an
 
 ## Targets and results
 
-Release 1.0. Figures come from the whole sign-off run r12 (`make signoff` at
-commit 82b0196; later commits change only bad cases' expected lines,
-documents and records) on the routed GDS of the r12 layout: 28 checks pass,
-mutants open, and record failed only until `runs/signoff.csv` was renewed
-from the same layout. Where the source column names a project check or the
-bench, it ran in the same `make signoff`. Records of the runs are in `runs/`.
+Release 1.0 is commit c41b21f. Figures come from its release run r13: from a
+clean checkout of c41b21f with an empty build folder, `make signoff` ended
+SIGNOFF OPEN (28 checks pass, mutants open at 25 of 30), and `signoff run
+signoff/himalia_scl.toml --release` on its results ended SIGNOFF FAIL with 28
+checks passing and the mutant check failing on its pending row, which had
+nothing under it because that run counted 26 of 30 (`runs/r13_release.rst`).
+Every figure equals that of the closing run r12 on the same layout. Where the source column names a project
+check or the bench, it ran in the same `make signoff`. Records of the runs are
+in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,7 +46,7 @@ bench, it ran in the same `make signoff`. Records of the runs are in `runs/`.
 | each stage's slack on those endpoints within its margin (functional endpoints; scan-data endpoints from global route on) | place 0.85, repair 0.70, grt 0.25 ns | 0.35, 0.39, 0.21 ns; scan-data at global route 0.10 ns | project correlation check |
 | planned size | about 38,000 placed cells | 37,883 placed cells at four lanes (30,761 synthesized) | sign-off |
 | coverage | 90% of lines and branches | 99.5% lines, 99.5% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (**open**), 15 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 in `make signoff`, 26 of 30 in the release run (**open**: the verdict changes between runs), 15 of 20 | sign-off |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS and antennas clean | sign-off |
 
 Power on the workload at the typical corner is 124 mW, of which the nine
@@ -72,16 +76,20 @@ Closed:
 
 Open (it stands in `signoff/pending` with its figure):
 
-* **mutants**: 25 of 30 caught over all modules in r12, 26 needed. One
-  weight-store mutant (`scl_weight_store.sv:440`) changes no output, but with
-  the synthesized netlist in place its equivalence proof runs out of a fixed
-  20 s CPU limit that the configuration's patience does not raise; without a
-  netlist it finishes and the count is 26. Four attempts have missed the
-  other four survivors: the bench written from the specification, tests
-  aimed at each survivor, traces of each trigger over all runs, and tests
-  with the timing built in plus a check of every output on every edge. They
-  change nothing that the ports show within the specification
-  (`runs/r08_signoff.rst`, `runs/r12_signoff.rst`).
+* **mutants** (a 'tool:' row): the weight-store mutant at
+  `scl_weight_store.sv:440` changes no output, but the command's proof of it
+  finished in only 4 of 11 runs (r08, r11, the release run of r13 and one
+  function-check run), which count 26 of 30 and meet the bar; the other 7
+  (among them r12 and the `make signoff` of r13) ran out of a fixed 20 s CPU
+  limit that patience does not raise and count 25 of 30. The pending row keeps
+  the runs that count 25 OPEN, and a run that counts 26 then fails on the
+  unused row. No own check stands in for the proof, and CI leaves the mutant
+  check to the full sign-off. Four attempts have missed the other four
+  survivors: the bench written from the specification, tests aimed at each
+  survivor, traces of each trigger over all runs, and tests with the timing
+  built in plus a check of every output on every edge. They change nothing
+  that the ports show within the specification (`runs/r08_signoff.rst`,
+  `runs/r12_signoff.rst`, `runs/r13_release.rst`).
 
 The RTL is frozen at commit b2c7740: from there an RTL change needs a reason
 from a report, a review or a failing test. The locked die limit is the outline
@@ -91,7 +99,7 @@ at the freeze, 3083.84 x 2064.48 um.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench, coverage and mutant checks, equivalence of that netlist with the RTL, the four-state reset check, and sign-off's early run |
+| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, and sign-off's early run |
 | `make place` | synthesis, floorplan, scan, power grid and placement (outputs in `build/flow/`) |
 | `make final` | the rest of the flow: clock tree, repair, routing, fill, extraction, the ECO stage (a copy when no endpoint misses, else one repair round on the routed block) and the GDS |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die) |

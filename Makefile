@@ -165,6 +165,7 @@ clean-flow:
 ci:
 	bash checks/ci.sh
 include flow/backend.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 #

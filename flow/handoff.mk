@@ -2,12 +2,23 @@
 
 .PHONY: handoff handoff-check handoff-check-bad
 
+# Release 1.1, the default, hands off the image-totals ECO layout; RELEASE=1.0 the frozen 1.0 layout.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_FLOW := $(FLOW_DIR)
+HANDOFF_DIR := $(BUILD)/handoff_1.0
+else ifeq ($(RELEASE),1.1)
+HANDOFF_FLOW := $(ECO_FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(FLOW_DIR)/handoff
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+HANDOFF_FINAL := $(HANDOFF_FLOW)/final
+HANDOFF_WORK := $(HANDOFF_FLOW)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
-FINAL_DB := $(call stage_db,final)
+HANDOFF_DB := $(HANDOFF_FINAL)/$(DESIGN_TOP).odb
 
 handoff_base := $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_VIEWS := $(handoff_base).gds $(handoff_base).lef $(handoff_base).v \
@@ -18,16 +29,16 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
 # GDS
-$(handoff_base).gds: $(FINAL_GDS) flow/handoff_gds.py
+$(handoff_base).gds: $(HANDOFF_FINAL)/$(DESIGN_TOP).gds flow/handoff_gds.py
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff_gds,$(HANDOFF_PYTHON) flow/handoff_gds.py $(FINAL_GDS) $@ $(DESIGN_TOP) > $(LOGS)/handoff_gds.log 2>&1)
+	$(call run_stage,handoff_gds,$(HANDOFF_PYTHON) flow/handoff_gds.py $(HANDOFF_FINAL)/$(DESIGN_TOP).gds $@ $(DESIGN_TOP) > $(LOGS)/handoff_gds.log 2>&1)
 	@tail -n 1 $(LOGS)/handoff_gds.log
 
 # Abstract, netlist and mode constraints
 $(handoff_base).lef $(handoff_base).v $(foreach mode,$(HANDOFF_MODES),$(handoff_base)_$(mode).sdc) &: \
-        $(FINAL_DB) flow/handoff_views.tcl $(BACKEND_COMMON)
+        $(HANDOFF_DB) flow/handoff_views.tcl $(BACKEND_COMMON)
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff_views,HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff_views.tcl,$(LOGS)/handoff_views.log))
+	$(call run_stage,handoff_views,FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff_views.tcl,$(LOGS)/handoff_views.log))
 
 # Timing views
 # Each corner is written in a session of its own, from the functional constraints without their
@@ -40,15 +51,15 @@ $(HANDOFF_SDC): constraints/func.sdc
 
 # $(call handoff_corner,CORNER): the corner's Liberty view and a copy of its extraction
 define handoff_corner
-$(handoff_base)_$(1).spef: $(FINAL_DB)
+$(handoff_base)_$(1).spef: $(HANDOFF_DB)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/$(DESIGN_TOP).$(firstword $(subst _, ,$(1))).spef $$@
+	cp $(HANDOFF_FINAL)/$(DESIGN_TOP).$(firstword $(subst _, ,$(1))).spef $$@
 
-$(handoff_base)_$(1).lib: $(FINAL_DB) $(HANDOFF_SDC) flow/handoff_timing.tcl $(LAYOUT_COMMON) \
+$(handoff_base)_$(1).lib: $(HANDOFF_DB) $(HANDOFF_SDC) flow/handoff_timing.tcl $(LAYOUT_COMMON) \
         $(CELL_REF)/lib/sky130_fd_sc_hd__$(1).lib
 	@mkdir -p $(HANDOFF_DIR)
-	$$(call run_stage,handoff_$(1),HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) SDC_FILE=$(HANDOFF_SDC) \
-	    HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).$(firstword $(subst _, ,$(1))).spef \
+	$$(call run_stage,handoff_$(1),FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) SDC_FILE=$(HANDOFF_SDC) \
+	    HANDOFF_SPEF=$(HANDOFF_FINAL)/$(DESIGN_TOP).$(firstword $(subst _, ,$(1))).spef \
 	    $$(call layout,flow/handoff_timing.tcl,$(LOGS)/handoff_$(1).log))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
@@ -57,7 +68,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 # Check of the views against each other, the RTL and the final DEF
 #
 handoff_check = $(HANDOFF_PYTHON) checks/handoff_check.py --views $(1) --top $(DESIGN_TOP) --rtl rtl/$(DESIGN_TOP).sv \
-    --def $(FINAL_DEF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+    --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
 
 handoff-check: $(HANDOFF_VIEWS)
 	@$(call handoff_check,$(HANDOFF_DIR))

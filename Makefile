@@ -167,6 +167,7 @@ ci:
 include flow/backend.mk
 include eco/eco.mk
 include flow/handoff.mk
+include checks/mutant_proof.mk
 
 #
 # Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks

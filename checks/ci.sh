@@ -41,7 +41,15 @@ step flow_check_bad make flow-check-bad CHECKED_STAGE=stitch
 step names_check_bad make names-check-bad
 step eqcheck make eqcheck eqcheck-bad
 step xcheck make xcheck xcheck-bad
+step mutant_proof make mutant-proof mutant-proof-bad
 signoff_step signoff_early signoff/himalia_scl.toml --early build/flow/stitch/himalia_scl.def --out build/signoff_early
+
+# Release 1.1: the patched copy of the sources, its model, vectors, bench and reset check
+step eco_src make eco-src
+step eco_model bash -c 'cd build/eco/src && python3 model/test_model.py'
+step eco_vectors bash -c 'rm -rf build/ci/eco_cases && (cd build/eco/src && python3 model/gen_cases.py --out ../../ci/eco_cases > /dev/null) && ls build/ci/eco_cases | grep -q . && for case in build/ci/eco_cases/*; do diff -r "$case" "build/eco/src/tests/cases/${case##*/}" || exit 1; done'
+signoff_step eco_function signoff/himalia_scl_eco.toml --only lock,design,bench,coverage --out build/signoff_eco_ci
+step eco_xcheck make eco-xcheck
 
 echo
 for name in "${failures[@]}"; do

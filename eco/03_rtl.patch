@@ -58,6 +58,18 @@ diff -ruN base/rtl/scl_ahb_slave.sv new/rtl/scl_ahb_slave.sv
          case (register_index)
            REG_GRID:
              in_range = ahb_hwdata[4:0] <= 5'd28 && ahb_hwdata[1:0] == 2'd0;
+@@ -193,8 +194,10 @@
+     end
+   end
+ 
++  // A transfer that a core reset ends with ERROR leaves the read data as it was, even when the
++  // acknowledge arrives in the same cycle.
+   always_ff @(posedge clk) begin
+-    if (state == WAIT && ack_new)
++    if (state == WAIT && ack_new && !core_reset_view)
+       ahb_hrdata <= rsp_rdata;
+   end
+ 
 diff -ruN base/rtl/scl_regs.sv new/rtl/scl_regs.sv
 --- base/rtl/scl_regs.sv
 +++ new/rtl/scl_regs.sv

@@ -10,3 +10,7 @@ u_regs.rsp_rdata[[]2[0-4]]$*
 u_ahb_slave.state[[]*
 u_ahb_slave.ahb_hresp$*
 u_ahb_slave.req_toggle$*
+
+# Read data: a transfer that a core reset ends with ERROR no longer loads it, as the specification's
+# idle rule for ahb_hrdata requires (1.0 loaded it when the acknowledge came in the same cycle)
+u_ahb_slave.ahb_hrdata[[]*

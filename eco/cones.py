@@ -229,6 +229,7 @@ def main():
             patterns.append(line)
     new_registers = []
     changed_pins = []
+    kept_pins = []
     enable_muxes = []
     removed_registers = sorted(name for name in frozen.instances
                                if frozen.is_register(name) and name not in patched.instances)
@@ -264,9 +265,15 @@ def main():
         if set(before) != set(after):
             sys.exit(f"cones.py: {name} has other pins in the patched netlist")
         for pin, net in sorted(after.items()):
+            same = frozen.net_hash(before[pin]) == patched.net_hash(net)
             if pin in clock_pins:
-                if frozen.net_hash(before[pin]) != patched.net_hash(net):
+                if not same:
                     sys.exit(f"cones.py: the clock of {name} changed, which a functional patch can't copy")
+                continue
+            # A pin whose cone has the same structure in both netlists (buffers aside) keeps its 1.0
+            # logic and wiring, such as the data pin of a flop whose enable alone changed.
+            if same:
+                kept_pins.append((name, pin))
                 continue
             changed_pins.append((name, pin, net))
     unmatched = [pattern for pattern in patterns if not matched[pattern]]
@@ -332,6 +339,7 @@ def main():
         f"{sum(patched.is_register(n) for n in patched.instances)} patched",
         f"new registers: {len(new_registers)}",
         f"changed register pins: {len(changed_pins)} on {len({name for name, _, _ in changed_pins})} registers",
+        f"pins of listed registers kept, their cones unchanged: {len(kept_pins)}",
         f"enable moved into the flop: {len(enable_muxes)} registers",
         f"cone gates: {len(gates)}",
         "gate masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())),
@@ -340,6 +348,7 @@ def main():
     report += [f"new {name}" for name in new_registers]
     report += [f"changed {name} {pin}" for name, pin, _ in changed_pins]
     report += [f"enable {name}" for name, _, _ in enable_muxes]
+    report += [f"kept {name} {pin}" for name, pin in kept_pins]
     open(options.report, "w").write("\n".join(report) + "\n")
     print("\n".join(report[:5]))
 

@@ -23,6 +23,7 @@ set ::eco(hold_margin) 0.05
 set ::eco(setup_margin) 0.1
 set ::eco(slew_margin) 40
 set ::eco(cap_margin) 40
+set ::eco(repair_rounds) 2
 
 # Spare cells
 # One cluster per grid point of the standard-cell area, so that every unit has one within about

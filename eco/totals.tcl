@@ -524,6 +524,13 @@ foreach inst $new_insts {
 }
 unset_dont_touch [get_cells $new_cells]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $new_cells]]
+foreach entry $::patch(changed_pins) {
+    lassign $entry name pin reference
+    set net [[[find_inst $name] findITerm $pin] getNet]
+    set found [get_nets -quiet [$net getName]]
+    if {![llength $found]} { fail "the timer does not find the net [$net getName] of $name/$pin" }
+    unset_dont_touch $found
+}
 
 # The repair legalizes its own buffers and would push 1.0 cells aside, so they stay locked.
 lock_base LOCKED
@@ -577,6 +584,81 @@ for {set round 0} {$round < 3} {incr round} {
     lock_base LOCKED
     detailed_placement
     lock_base PLACED
+    detailed_route -output_drc $violations -bottom_routing_layer $::place(min_layer) \
+        -top_routing_layer $::place(max_layer) -droute_end_iter $::route(end_iteration) -verbose 1
+}
+
+# Repair on the extracted wires
+# The first repair works on placement estimates, and a long new net can come out of routing just over
+# a limit. Each round extracts the routed block, and while any pin breaks a limit it repairs again on
+# the extracted values, with the 1.0 cells held as before, and routes the changed nets again.
+proc extract_scenes {tag} {
+    dict for {corner rules} $::route(rc_rules) {
+        extract_parasitics -ext_model_file [file join $::env(PDK_ROOT) sky130A libs.tech openlane $rules]
+        write_spef [file join $::report_dir $tag.$corner.spef]
+    }
+    foreach scene [scenes] {
+        set corner [lindex [split $scene _] end]
+        read_spef -corner $scene [file join $::report_dir $tag.$corner.spef]
+    }
+}
+
+proc limit_violations {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    regexp {\(VIOLATED\)} [read_report $file]
+}
+
+for {set round 1} {$round <= $::eco(repair_rounds)} {incr round} {
+    extract_scenes eco_round$round
+    if {![limit_violations [file join $::report_dir eco_totals.limits_round$round.rpt]]} break
+    note "electrical violations on the extracted wires before repair round $round"
+    set before_round {}
+    foreach inst [$block getInsts] { dict set before_round [$inst getName] 1 }
+    # The repair's own estimates no longer see these misses, so the driver of each violating net,
+    # if the ECO added it, takes the next drive strength of its cell.
+    set drivers {}
+    foreach line [split [read_report [file join $::report_dir eco_totals.limits_round$round.rpt]] \n] {
+        if {![regexp {^(\S+)/(\w+)\s.*\(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+        }
+    }
+    global_route -start_incremental
+    lock_base LOCKED
+    dict for {name inst} $drivers {
+        if {[dict exists $base_cells $name]} { note "repair round $round: $name is a 1.0 cell and keeps its size"; continue }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> family size]} continue
+        foreach bigger {2 4 6 8 12 16} {
+            if {$bigger <= $size} continue
+            set stronger [[ord::get_db] findMaster $family$bigger]
+            if {$stronger ne "NULL"} {
+                $inst swapMaster $stronger
+                note "repair round $round: $name from $master to $family$bigger"
+                break
+            }
+        }
+    }
+    detailed_placement
+    lock_base PLACED
+    check_base "repair round $round"
+    set touched {}
+    foreach inst [concat [dict values $drivers] [$block getInsts]] {
+        if {[dict exists $before_round [$inst getName]] && ![dict exists $drivers [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    note "repair round $round: [dict size $drivers] drivers, [dict size $touched] nets rerouted"
     detailed_route -output_drc $violations -bottom_routing_layer $::place(min_layer) \
         -top_routing_layer $::place(max_layer) -droute_end_iter $::route(end_iteration) -verbose 1
 }
@@ -643,11 +725,9 @@ report_scenes final
 
 # Electrical limits on the extracted wires; a violation stops the stage.
 set limits [file join $::report_dir eco_totals.limits.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
-set limit_text [read_report $limits]
-if {[regexp {[1-9][0-9]* violation} $limit_text] || [regexp {VIOLATED} $limit_text]} {
+if {[limit_violations $limits]} {
     note "electrical violations on the extracted wires, see $limits"
-    fail "electrical violations after the patch:\n[string range $limit_text 0 2000]"
+    fail "electrical violations after the patch:\n[string range [read_report $limits] 0 2000]"
 }
 
 # Report

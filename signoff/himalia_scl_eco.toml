@@ -12,7 +12,7 @@ gds = "build/eco/flow/final/himalia_scl.gds"
 # Targets of the ECO
 # No 1.0 cell moves or changes size. The cells added are the patch (403 cone gates, 36 flops and
 # 2 enable muxes), the spares (50 clusters of 9) and the buffers that repair puts on the new nets,
-# for which 70% of the patch's count (309) is allowed. Only the 118 dead gates of the old cones go.
+# for which 70% of the patch's count (309) is allowed. Only the 120 dead gates of the old cones go.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -27,7 +27,7 @@ max = 1200
 
 [[goal]]
 figure = "cells_removed"
-max = 118
+max = 120
 
 # The ECO adds cells on free sites and reroutes their nets; no 1.0 cell moves, and pins and outline stay.
 [frozen]
@@ -47,7 +47,7 @@ except = [
     "_40088_", "_40089_", "_40090_", "_40091_", "_40092_", "_40097_", "_40098_", "_40099_",
     "_40100_", "_40101_", "_40102_", "_40103_", "_40108_", "_40109_", "_40110_", "_41564_",
     "_41565_", "_41566_", "_41567_", "_41568_", "_41569_", "_41570_", "_44611_", "_44612_",
-    "_44613_", "_44685_", "_44686_", "_44687_", "load_slew40385", "load_slew41502", "load_slew42084", "load_slew42312",
-    "load_slew42315", "load_slew42398", "load_slew42399", "load_slew42432", "load_slew42977", "load_slew43043",
+    "_44613_", "_44685_", "_44686_", "_44687_", "load_slew40385", "load_slew41502", "load_slew41541", "load_slew41542",
+    "load_slew42084", "load_slew42312", "load_slew42315", "load_slew42398", "load_slew42399", "load_slew42432", "load_slew42977", "load_slew43043",
 ]
-reason = "the 1.0 gates of the changed registers' old cones (the read data mux of u_regs and the address decode of u_ahb_slave, with the buffers that repair had put on them), left without a load once the patched cones took over; the ECO stage lists them in build/eco/flow/reports/eco_totals.rpt"
+reason = "the 1.0 gates of the changed registers' old cones (the read data mux of u_regs, the address decode of u_ahb_slave and its read data enable, with the buffers that repair had put on them), left without a load once the patched cones took over; the ECO stage lists them in build/eco/flow/reports/eco_totals.rpt"

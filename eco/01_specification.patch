@@ -29,9 +29,9 @@ diff -ruN base/doc/interface.rst new/doc/interface.rst
 +those with bit 1 (erasure) set, in bits 24:16. Each count runs from 0 to
 +256. The nibbles are counted as they are decided, so a flag word that is
 +dropped at a full buffer still counts. Both fields change together, on the
-+``clk_core`` edge that adds the image to ``IMAGE_COUNT``, once the image's
-+last site row has been decided. A read therefore returns the pair of one
-+image and never a mixture of two. A closed image and a camera reset leave
++``clk_core`` edge after the one that adds the image to ``IMAGE_COUNT``, once
++the image's last site row has been decided. A read therefore returns the
++pair of one image and never a mixture of two. A closed image and a camera reset leave
 +the register as it was, and a core reset sets it to zero.
 +
 +The window in which a read sees a new pair is given at the ports, from the

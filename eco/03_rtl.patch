@@ -94,12 +94,17 @@ diff -ruN base/rtl/scl_regs.sv new/rtl/scl_regs.sv
  
    localparam logic [31:0] BLOCK_ID = 32'h53434c01;
  
-@@ -112,6 +117,15 @@
+@@ -112,6 +117,20 @@
    logic [15:0] nofirst_count;
    logic [15:0] drop_count;
  
 +  logic [4:0]  row_occupied;
 +  logic [4:0]  row_erasure;
++  logic        count_valid;
++  logic        count_first;
++  logic        count_done;
++  logic [4:0]  count_occupied;
++  logic [4:0]  count_erasure;
 +  logic [8:0]  image_occupied;
 +  logic [8:0]  image_erasure;
 +  logic [8:0]  next_occupied;
@@ -110,14 +115,15 @@ diff -ruN base/rtl/scl_regs.sv new/rtl/scl_regs.sv
    logic        copy_ack_sync;
    logic [2:0]  copy_holdoff;
  
-@@ -309,6 +323,38 @@
+@@ -309,6 +328,52 @@
      end
    end
  
 +  // Image totals
-+  // Every row word is counted as the decision emits it, before the flag buffer can drop it. Row 0
-+  // starts the sums, and the edge that counts IMAGE_COUNT copies them with row 15 added, so a
-+  // closed image, whose last row comes without stat_image_done, leaves the totals as they were.
++  // Every row word is counted as the decision emits it, before the flag buffer can drop it. The
++  // row's counts are registered, and one cycle later row 0 starts the sums, or the image's last row
++  // is added and the sums are copied to the totals. A closed image, whose last row comes without
++  // stat_image_done, leaves the totals as they were.
 +  always_comb begin
 +    row_occupied = 5'd0;
 +    row_erasure = 5'd0;
@@ -127,8 +133,21 @@ diff -ruN base/rtl/scl_regs.sv new/rtl/scl_regs.sv
 +    end
 +  end
 +
-+  assign next_occupied = (row_index == 4'd0 ? 9'd0 : image_occupied) + 9'(row_occupied);
-+  assign next_erasure = (row_index == 4'd0 ? 9'd0 : image_erasure) + 9'(row_erasure);
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      count_valid <= 1'b0;
++      count_done <= 1'b0;
++    end else begin
++      count_valid <= row_valid;
++      count_done <= stat_image_done;
++    end
++    count_first <= row_index == 4'd0;
++    count_occupied <= row_occupied;
++    count_erasure <= row_erasure;
++  end
++
++  assign next_occupied = (count_first ? 9'd0 : image_occupied) + 9'(count_occupied);
++  assign next_erasure = (count_first ? 9'd0 : image_erasure) + 9'(count_erasure);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -136,10 +155,10 @@ diff -ruN base/rtl/scl_regs.sv new/rtl/scl_regs.sv
 +      image_erasure <= '0;
 +      last_occupied <= '0;
 +      last_erasure <= '0;
-+    end else if (row_valid) begin
++    end else if (count_valid) begin
 +      image_occupied <= next_occupied;
 +      image_erasure <= next_erasure;
-+      if (stat_image_done) begin
++      if (count_done) begin
 +        last_occupied <= next_occupied;
 +        last_erasure <= next_erasure;
 +      end
@@ -149,7 +168,7 @@ diff -ruN base/rtl/scl_regs.sv new/rtl/scl_regs.sv
    always_comb begin
      case (register_index)
        REG_ID: register_value = BLOCK_ID;
-@@ -323,6 +369,7 @@
+@@ -323,6 +388,7 @@
        REG_CLOSED_COUNT: register_value = {16'd0, closed_count};
        REG_NOFIRST_COUNT: register_value = {16'd0, nofirst_count};
        REG_DROP_COUNT: register_value = {16'd0, drop_count};

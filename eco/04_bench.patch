@@ -230,10 +230,10 @@ index 7b836d1..4531e40 100644
    // DROP_COUNT to its stop, with flag_ready held low over 4100 closed images
 diff --git a/tb/bench_totals.svh b/tb/bench_totals.svh
 new file mode 100644
-index 0000000..dac0f58
+index 0000000..af88ee2
 --- /dev/null
 +++ b/tb/bench_totals.svh
-@@ -0,0 +1,368 @@
+@@ -0,0 +1,369 @@
 +// LAST_TOTALS values the block may show at each moment, and reads around the end of every image
 +
 +  localparam logic [15:0] REG_LAST_TOTALS = 16'h0034;
@@ -262,7 +262,8 @@ index 0000000..dac0f58
 +  logic [31:0] totals_window_after;
 +  bit          totals_window_read = 1;
 +
-+  // IMAGE_COUNT moves on the same edge, so once either register shows the image, both must
++  // IMAGE_COUNT moves one edge ahead of the totals, far less than one AHB transfer, so once either
++  // register shows the image to a read, both must to every later read
 +  bit          totals_count_known = 0;
 +  logic [15:0] totals_count_before;
 +  logic [15:0] totals_count_after;

@@ -42,7 +42,8 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/eco_src.sum
 
 # Synthesis of the patched RTL, with the flow's own script
 eco_rtl = $$(LC_ALL=C ls $(ECO_SRC)/rtl/*.sv)
-INPUTS_eco_synth := $(ECO_SRC)/design.json $(SETUP_VIEWS) $(SDC_FILE) $(TOOL_FILES) $(wildcard $(RC_FITTED))
+# The copy is made from these files alone, so their content stands for the patched RTL's.
+INPUTS_eco_synth := $(INPUTS_eco_src) $(SETUP_VIEWS) $(SDC_FILE) $(TOOL_FILES) $(wildcard $(RC_FITTED))
 $(ECO_STAMPS)/eco_synth.sum: $(ECO_SRC)/design.json $(SETUP_OUT)
 
 eco-synth: $(ECO_NETLIST)
@@ -140,3 +141,23 @@ eco-picture: doc/images/routed_1_1.png
 doc/images/routed_1_1.png: $(ECO_DB) flow/routed_picture.tcl
 	@mkdir -p $(LOGS)
 	PICTURE_DEF=$(ECO_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(LOGS)/eco_picture.log 2>&1
+
+# The 1.0 base: the views that the unchanged files rebuild must be release 1.0's, byte for byte
+# (the GDS aside, whose records carry the time of writing)
+BASE_SUMS := runs/r13_handoff.sha256
+.PHONY: base-check base-check-bad
+base-check:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.0
+	@cd $(BUILD)/handoff_1.0 && sha256sum --strict -c $(CURDIR)/$(BASE_SUMS)
+
+# The bad case's list has one wrong checksum, which the check must find.
+base-check-bad:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.0 > /dev/null
+	@if (cd $(BUILD)/handoff_1.0 && sha256sum --strict -c $(CURDIR)/tests/cases/base_check_bad/handoff.sha256) \
+	        > $(LOGS)/base_check_bad.log 2>&1; then \
+	    echo "base check passed the bad case"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(LOGS)/base_check_bad.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/base_check_bad/expected.txt; exit $$status

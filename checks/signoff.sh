@@ -1,5 +1,5 @@
 #!/bin/bash
-# The whole flow to GDS, the sign-off run and the project's own checks; every step runs, and the
+# Both releases to GDS, their sign-off runs and the project's own checks; every step runs, and the
 # summary says which failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
@@ -18,9 +18,35 @@ step() {
     fi
 }
 
-# Release 1.0, the frozen block
+# A sign-off run in the background; its step passes on SIGNOFF PASS alone.
+declare -A runs
+start_signoff() {
+    local name=$1
+    shift
+    echo "== $name: signoff run $* (in the background)"
+    signoff run "$@" > "build/signoff_logs/$name.log" 2>&1 &
+    runs[$name]=$!
+}
+
+finish_signoff() {
+    local name=$1
+    wait "${runs[$name]}"
+    echo "== $name: $(tail -n 1 "build/signoff_logs/$name.log")"
+    if ! tail -n 1 "build/signoff_logs/$name.log" | grep -q "^SIGNOFF PASS"; then
+        failures+=("$name")
+        grep -E "^(FAIL|OPEN|ERROR) " "build/signoff_logs/$name.log"
+        echo "   not passed, log in build/signoff_logs/$name.log"
+    fi
+}
+
+# Release 1.0, the frozen block, and release 1.1, the image totals as an ECO on it
 step flow make final
-step signoff bash -c 'signoff run signoff/himalia_scl.toml --out build/signoff | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"'
+step eco_flow make eco
+
+# The sign-off runs only read what the flows built, so they run beside the checks.
+start_signoff signoff signoff/himalia_scl.toml --out build/signoff
+start_signoff eco_signoff signoff/himalia_scl_eco.toml --out build/signoff_eco
+
 step scan_shift make scan-check scan-check-bad
 step four_state make xcheck xcheck-bad
 step clock_tree make clock-check clock-check-bad
@@ -28,15 +54,16 @@ step sram_slew make sram-slew-check sram-slew-check-bad
 step floorplan make floorplan-check floorplan-check-bad
 step correlation make correlation correlation-bad
 step mutant_proof make mutant-proof mutant-proof-bad
+step base_views make base-check base-check-bad
 
-# Release 1.1, the image totals as an ECO on the 1.0 block
-step eco_flow make eco
-step eco_signoff bash -c 'signoff run signoff/himalia_scl_eco.toml --out build/signoff_eco | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS"'
 step eco_scan_shift make eco-scan-check eco-scan-check-bad
 step eco_four_state make eco-xcheck
 step eco_clock_tree make eco-clock-check
 step eco_sram_slew make eco-sram-slew-check
 step handoff make handoff handoff-check handoff-check-bad
+
+finish_signoff signoff
+finish_signoff eco_signoff
 
 echo
 for name in "${failures[@]}"; do

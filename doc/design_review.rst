@@ -6,9 +6,10 @@ and pin counts against the floorplan, budgets across clocks and corners, the
 clock and power plans, and the design's own hazards). Each fault below was
 shown with its failing case, and the plan and the specification were fixed.
 DR1 to DR11 come from the first review of the plan, R2-1 to R2-6 from the
-second, and DR12 and DR13 were found while the reset scheme was specified. The
-last column gives the testbench run (``+test=NAME``) or flow check that covers
-the finding.
+second, and DR12 and DR13 were found while the reset scheme was specified.
+E1 to E5 come from the review of the plan for release 1.1, the image totals
+as an ECO on the 1.0 block. The last column gives the testbench run
+(``+test=NAME``) or flow check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,59 @@ the finding.
      - The specification states that a transfer may start from the fifth
        ``hclk`` rising edge after ``hresetn`` rises.
      - ``+test=reset_ahb`` (a transfer at the fifth edge)
+   * - E1
+     - The totals are added by editing ``rtl/`` and the flow scripts. ``make
+       final`` then builds a new block instead of the 1.0 database, so the
+       ECO has no base to be compared with and release 1.0 can no longer
+       be rebuilt.
+     - serious
+     - Every source change is a patch in ``eco/`` that make applies to a
+       copy in ``build/eco/src``. The ECO stage (``eco/totals.tcl``) starts
+       from the 1.0 database that the unchanged files rebuild.
+     - the ``frozen`` check of the ``himalia_scl_eco`` sign-off run (start:
+       the 1.0 DEF), and the 1.0 hand-off checksums of the release record
+   * - E2
+     - The 1.0 tree has 0.596 ns of skew at ss against the 0.6 ns limit. A
+       new flop hung on the leaf that holds the latest sink, or placed
+       150 um from its leaf, arrives after 3.260 ns and takes the skew over
+       the limit. Spare flops would add sinks that the tree builder never
+       balanced.
+     - serious
+     - New flops go only on ungated clk_core leaves whose sinks all arrive
+       at least 0.12 ns inside the earliest and latest arrival, three at
+       most per leaf, and are placed among that leaf's sinks. No spare flops
+       are added.
+     - ``make eco-clock-check`` (skew and insertion at every corner, new
+       flops included)
+   * - E3
+     - The ECO configuration under the 1.0 name overwrites 1.0's rows in
+       ``runs/signoff.csv`` and answers to 1.0's pending rows. One that does
+       not include the locked limits signs off against its own. A release
+       run in a checkout with no lock folder beside it shows the lock check
+       as N/A.
+     - serious
+     - ``signoff/himalia_scl_eco.toml`` is named ``himalia_scl_eco`` and
+       includes the locked limits file. The release run is made in a clean
+       checkout beside the lock folder.
+     - the verdict lines of the 1.1 release run (lock passed)
+   * - E4
+     - "The totals change when the last row is decided" names an internal
+       event. The bench can't tell from the ports whether a read 30 cycles
+       after the last beat must see the new pair, and an image's last beat
+       can come long after its grid's last pixel, whose beat decides it.
+     - moderate
+     - The specification gives the window from the beat that carries the
+       grid's last pixel: a read before it returns the previous pair, one
+       40 ``clk_core`` edges or more after it the new pair, one in between
+       either pair, and never a mixture.
+     - the window sweep of the bench (see the Himalia-SCL interface,
+       Image totals)
+   * - E5
+     - A README that calls the block released and signed off after a run
+       that ends SIGNOFF OPEN on the mutant row, with an own proof standing
+       in for the command's, tells the chip team that sign-off passed.
+     - moderate
+     - Only a SIGNOFF PASS is called signed off. An OPEN run is reported as
+       not signed off, with the open row and the own check that stands in
+       for it.
+     - the README's verdict lines and the 1.1 release record

@@ -5,11 +5,13 @@ Himalia-SCL is delivered as one hard block, ``himalia_scl``, on sky130hd, with
 its nine SRAM macros inside. Its behaviour at the ports is specified in the
 Himalia-SCL interface, and its floorplan and clocking are in the Himalia-SCL
 design plan. These notes list what the chip must provide and what it gets.
-Figures measured on the current layout are marked "r12 layout", and sign-off
-figures name their run. Run r12 built the layout again from a new netlist,
-because synthesis now names the bits of unpacked arrays as the sign-off
-reader does, and with a wider channel between the weight banks. The die, the
-pin order and every layout figure therefore differ from r11.
+
+Release 1.1 is the 1.0 block with an ECO: the ``LAST_TOTALS`` register, a
+fix of ``ahb_hrdata`` on a transfer that a core reset ends, and 50 clusters
+of spare cells (see Release 1.1 below). Its die, pins, pin order and every
+1.0 cell are those of 1.0. Figures measured on the 1.0 layout are marked
+"r12 layout" and still hold for 1.1 except where Release 1.1 gives a new
+one. Sign-off figures name their run.
 
 Ports
 -----
@@ -573,19 +575,292 @@ that run, because the expected line still held the r11 die width. That line
 no longer holds the figure, and the bad case then gave all 16 expected
 findings on the r12 views.
 
+Release 1.1
+-----------
+
+Nothing changes at the ports. The new register is read-only at 0x34, and a
+write to it gets ERROR (Himalia-SCL interface, Registers and Image totals).
+1.0 also loaded ``ahb_hrdata`` at the end of a transfer that a core reset
+ended with ERROR, if the core's acknowledge came in the same cycle, which
+the specification does not allow. 1.1 leaves it as it was. Software that
+reads ``ahb_hrdata`` only after an OKAY sees no difference.
+
+``make handoff`` builds the views of the 1.1 layout into ``build/handoff/``,
+and ``make handoff RELEASE=1.0`` those of 1.0 into ``build/handoff_1.0/``.
+The ECO left every 1.0 cell in place at its size (the ``frozen`` check of
+``signoff/himalia_scl_eco.toml``), added 1,175 cells and removed 120, and
+rerouted the nets that they touch. The figures that changed are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 1.0 (run r12)
+     - 1.1 (run r14)
+   * - worst setup slack at ss
+     - +0.615 ns
+     - +0.540 ns (``u_regs.hist_base[1]`` to
+       ``u_histogram.score_excess[0][20]``)
+   * - worst hold slack at ff
+     - +0.051 ns
+     - +0.051 ns
+   * - clk_core insertion delay at ss, sinks
+     - 2.663 to 3.260 ns, 8,901
+     - 2.678 to 3.262 ns, 8,950
+   * - clk_core skew at ss, tt, ff
+     - 0.596, 0.285, 0.175 ns
+     - 0.584, 0.292, 0.179 ns
+   * - scan flops and chain lengths
+     - 9,662 in 1,207 and 1,208
+     - 9,711 in 1,213 and 1,214
+   * - worst SRAM clock pin slew at ss
+     - 0.212 ns
+     - 0.213 ns
+
+The 49 new flops hang on 18 leaves of the clk_core tree, and each chain that
+got new flops now ends on them, in front of its ``scan_out`` buffer. The
+chain order is in ``build/eco/flow/reports/stitch.chains.tsv``, which a
+pattern generator must read instead of the 1.0 record.
+
+Spare cells
+^^^^^^^^^^^
+
+The 1.1 layout holds 50 clusters of spare cells for later metal-only
+changes, each with two ``inv_2`` and one each of ``buf_4``, ``nand2_2``,
+``nor2_2``, ``a21oi_2``, ``o21ai_2`` and ``mux2_2``, their inputs tied low
+by the cluster's ``conb_1``. The cells are named ``spare_N_KIND_M`` and the
+tie cell ``spare_N_tie``. There are no spare flops. Every unit has a cluster
+within 150 um of its registers (74 um at most in run r14). The places of the
+tie cells are (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 10 10 15 15 10
+
+   * - cluster
+     - x
+     - y
+     -
+     - cluster
+     - x
+     - y
+     -
+   * - 0
+     - 137.3
+     - 142.8
+     -
+     - 25
+     - 920.2
+     - 1181.8
+     -
+   * - 1
+     - 400.0
+     - 145.5
+     -
+     - 26
+     - 1182.4
+     - 1179.1
+     -
+   * - 2
+     - 663.5
+     - 142.8
+     -
+     - 27
+     - 1445.5
+     - 1173.7
+     -
+   * - 3
+     - 919.8
+     - 140.1
+     -
+     - 28
+     - 1696.7
+     - 1173.7
+     -
+   * - 4
+     - 1180.1
+     - 145.5
+     -
+     - 29
+     - 1964.4
+     - 1179.1
+     -
+   * - 5
+     - 1437.3
+     - 142.8
+     -
+     - 30
+     - 2223.4
+     - 1179.1
+     -
+   * - 6
+     - 1697.2
+     - 142.8
+     -
+     - 31
+     - 2999.9
+     - 1176.4
+     -
+   * - 7
+     - 1963.0
+     - 142.8
+     -
+     - 32
+     - 137.3
+     - 1443.0
+     -
+   * - 8
+     - 2223.9
+     - 140.1
+     -
+     - 33
+     - 2487.0
+     - 1443.0
+     -
+   * - 9
+     - 137.3
+     - 398.5
+     -
+     - 34
+     - 2737.2
+     - 1443.0
+     -
+   * - 10
+     - 402.7
+     - 403.9
+     -
+     - 35
+     - 2997.1
+     - 1443.0
+     -
+   * - 11
+     - 657.6
+     - 403.9
+     -
+     - 36
+     - 137.3
+     - 1698.6
+     -
+   * - 12
+     - 140.1
+     - 656.9
+     -
+     - 37
+     - 402.7
+     - 1704.1
+     -
+   * - 13
+     - 2480.1
+     - 656.9
+     -
+     - 38
+     - 663.5
+     - 1698.6
+     -
+   * - 14
+     - 2740.0
+     - 656.9
+     -
+     - 39
+     - 136.8
+     - 1959.8
+     -
+   * - 15
+     - 2999.9
+     - 656.9
+     -
+     - 40
+     - 400.0
+     - 1965.2
+     -
+   * - 16
+     - 149.7
+     - 918.0
+     -
+     - 41
+     - 663.5
+     - 1962.5
+     -
+   * - 17
+     - 920.2
+     - 926.2
+     -
+     - 42
+     - 916.5
+     - 1962.5
+     -
+   * - 18
+     - 1176.5
+     - 918.0
+     -
+     - 43
+     - 1180.1
+     - 1965.2
+     -
+   * - 19
+     - 1437.3
+     - 915.3
+     -
+     - 44
+     - 1440.0
+     - 1957.0
+     -
+   * - 20
+     - 1706.8
+     - 923.4
+     -
+     - 45
+     - 1699.9
+     - 1957.0
+     -
+   * - 21
+     - 1962.6
+     - 915.3
+     -
+     - 46
+     - 1960.3
+     - 1965.2
+     -
+   * - 22
+     - 2217.4
+     - 918.0
+     -
+     - 47
+     - 2217.0
+     - 1962.5
+     -
+   * - 23
+     - 2997.1
+     - 918.0
+     -
+     - 48
+     - 1568.4
+     - 1861.8
+     -
+   * - 24
+     - 140.1
+     - 1190.0
+     -
+     - 49
+     - 682.4
+     - 1029.5
+     -
+
 Open items
 ----------
 
-The block is not signed off. In run r12 the mutant score stayed open at 25
-of 30 mutants caught over all modules where 26 are needed (control logic
-passes with 15 of 20). The survivors change nothing that the ports show
-within the specification. The record check also failed in that run, only
-because the recorded figures (``runs/signoff.csv``) were still those of r11,
-and they were then renewed from the same layout.
-The other 28 checks passed in run r12, among them setup (+0.615 ns at ss,
-from ``u_correction.final_score[24]`` to ``u_decision.e_nibble[1][1]``), hold
-(+0.051 ns at ff, from the input ``cam_data[43]`` to
-``u_cam_in.beat_data[43]``), DRC, LVS, antennas and IR.
+The block is not signed off. In run r14, the closing run of release 1.1,
+every check of ``signoff/himalia_scl_eco.toml`` passed except the mutant
+score, 25 of 30 mutants caught over all modules where 26 are needed (control
+logic passes with 15 of 20). The command's proof of the weight-store survivor
+runs out of a fixed CPU limit, and the project's own proof (``make
+mutant-proof``) shows that it changes no output. The other four survivors
+change nothing that the ports show within the specification. Among the
+checks that passed are setup (+0.540 ns at ss, from ``u_regs.hist_base[1]``
+to ``u_histogram.score_excess[0][20]``), hold (+0.051 ns at ff, from the
+input ``cam_data[43]`` to ``u_cam_in.beat_data[43]``), frozen, DRC, LVS,
+antennas and IR.
 
 For the chip, the following remain open or unchecked:
 
@@ -595,5 +870,5 @@ For the chip, the following remain open or unchecked:
   estimate of about 9.3 mW;
 * the shift mode assumes no skew between the three clock pins;
 * the pin order and every "r12 layout" figure here hold for the r12 views
-  only, and must be taken again from the new views if the layout is built
-  again.
+  and, where Release 1.1 gives no new figure, for the 1.1 views, and must be
+  taken again from the new views if the layout is built again.

@@ -149,3 +149,13 @@ where the sign-off column names a run.
      - 0
      - 46.3% of 6.26 mm2, 37,883 cells
      - r13_release.rst
+   * - r14
+     - c949b43
+     - release 1.1: the image-totals ECO on the r12 layout, full sign-off of himalia_scl_eco with --record
+     - +0.540
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 46.4% of 6.26 mm2, 38,938 cells
+     - r14_eco.rst

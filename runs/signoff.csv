@@ -14,3 +14,18 @@ himalia_scl,setup_slack_ns,0.615031
 himalia_scl,synth_cells,30761
 himalia_scl,timed_endpoints,55514
 himalia_scl,wire_length_um,2.92623e+06
+himalia_scl_eco,bench_cam_stall_cycles,0
+himalia_scl_eco,bench_flag_latency_cycles,23
+himalia_scl_eco,cell_area_um2,572090
+himalia_scl_eco,core_area_um2,6.25714e+06
+himalia_scl_eco,die_area_um2,6.36558e+06
+himalia_scl_eco,excepted_endpoints,362
+himalia_scl_eco,exceptions,16
+himalia_scl_eco,hold_slack_ns,0.050641
+himalia_scl_eco,max_delays_ns,12
+himalia_scl_eco,period_ns,12
+himalia_scl_eco,power_mw,124.293
+himalia_scl_eco,setup_slack_ns,0.539794
+himalia_scl_eco,synth_cells,30865
+himalia_scl_eco,timed_endpoints,55710
+himalia_scl_eco,wire_length_um,3.04061e+06

@@ -1,5 +1,5 @@
 # Himalia-SCL sign-off configuration, release 1.1: the image totals as an ECO on the 1.0 block
-include = ["signoff/himalia_scl.limits.toml", "signoff/himalia_scl.shared.toml"]
+include = ["signoff/himalia_scl.limits.toml", "signoff/himalia_scl.common.toml"]
 name = "himalia_scl_eco"
 design = "build/eco/src/design.json"
 patience = 6
@@ -10,9 +10,10 @@ def = "build/eco/flow/final/himalia_scl.def"
 gds = "build/eco/flow/final/himalia_scl.gds"
 
 # Targets of the ECO
-# No 1.0 cell moves or changes size. The cells added are the patch (403 cone gates, 36 flops and
-# 2 enable muxes), the spares (50 clusters of 9) and the buffers that repair puts on the new nets,
-# for which 70% of the patch's count (309) is allowed. Only the 120 dead gates of the old cones go.
+# No 1.0 cell moves or changes size. The cells added are the patch (439 cone gates, 49 flops and
+# 2 enable muxes, 490 cells), the spares (50 clusters of 9, 450 cells) and the buffers that repair
+# puts on the new nets, for which 75% of the patch's count is allowed (360). Only the 120 dead
+# gates of the old cones go.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -23,7 +24,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1300
 
 [[goal]]
 figure = "cells_removed"

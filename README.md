@@ -1,109 +1,138 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. **Release 1.0 (commit c41b21f) is not signed off**: in its
-release run one check does not pass, the mutant check, whose verdict changes
-from run to run of the same commit (25 or 26 of 30 mutants caught, 26
-needed; see Status).
+array controller. **Release 1.1 is not signed off**: in its closing
+run r14 every check of its sign-off configuration passed but the mutant
+check, 25 of 30 mutants caught where 26 are needed. The check's proof of one
+survivor runs out of a fixed CPU limit in most runs, and the project's own
+proof (`make mutant-proof`) shows that this mutant changes no output (see
+Status).
 
 The block takes camera images of a 16 x 16 atom array over a 64-bit stream,
 scores every site with its own 5 x 5 point-spread weights, corrects each score
 for light leaking in from its neighbours, and sends one 64-bit word of
 occupancy, state and erasure flags per site row. Per-site histograms and a
 background valley search keep the thresholds in the valley between the empty
-and occupied peaks. Tables and histograms are reached over AHB-Lite. The block
-is one flat level, `himalia_scl`, on sky130hd with nine SRAM macros and an
-83.3 MHz core clock, with four scoring lanes (`NUM_LANES` = 4).
+and occupied peaks. Tables, histograms and the totals of the last image are
+reached over AHB-Lite. The block is one flat level, `himalia_scl`, on sky130hd
+with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
+(`NUM_LANES` = 4).
 
-<img src="doc/images/routed.png" width="480" alt="routed block">
+<img src="doc/images/routed_1_1.png" width="480" alt="routed block, release 1.1">
 
-## Targets and results
+## Release 1.1: targets and results
 
-Release 1.0 is commit c41b21f. Figures come from its release run r13: from a
-clean checkout of c41b21f with an empty build folder, `make signoff` ended
-SIGNOFF OPEN (28 checks pass, mutants open at 25 of 30), and `signoff run
-signoff/himalia_scl.toml --release` on its results ended SIGNOFF FAIL with 28
-checks passing and the mutant check failing on its pending row, which had
-nothing under it because that run counted 26 of 30 (`runs/r13_release.rst`).
-Every figure equals that of the closing run r12 on the same layout. Where the source column names a project
-check or the bench, it ran in the same `make signoff`. Records of the runs are
-in `runs/`.
+Release 1.1 is the routed 1.0 block with a functional ECO (see What changed
+since 1.0). Figures come from run r14 (`runs/r14_eco.rst`) on the 1.1 layout,
+which the release run r15 (`runs/r15_release.rst`) rebuilt from a clean
+checkout. Sign-off figures are those of `signoff/himalia_scl_eco.toml`, the
+release's own configuration, and the project's checks ran on the same
+layout. The 1.0 column is release 1.0's run r12.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns, setup slack >= 0 | +0.615 ns worst over both modes and all corners | sign-off |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.051 ns | sign-off |
-| clk_cam 62.5 MHz, hclk 50 MHz, port budgets (cam 6.4, flag 6.0, AHB 9.0, scan 8.0 ns) | as the specification's limits | met (slack, sdc, constrained pass) | sign-off |
-| clk_core insertion delay and skew, all sinks, every corner and mode | 3.5 ns, 0.6 ns | 2.66 to 3.26 ns, skew 0.596 ns at ss | project clock-tree check |
-| slew at every SRAM input pin, ss, both modes | 0.30 ns (clock pins 0.25 ns), the project's limit | 0.183 ns data, 0.169 ns address, 0.212 ns clock | project SRAM pin check |
-| scan shift, eight chains, 25 MHz | timed, chains intact | 1,207 and 1,208 flops, 24 lockup latches, 9,730 bits shifted with 0 wrong | project scan check |
-| outline | 3:2, 45% starting utilization; die at most 6,366,600 um2 | core 3063.14 x 2042.72 um (46.3% routed), die 3083.38 x 2064.48 um (6,365,576 um2) | floorplan, sign-off |
-| power grid met4 and met5, static IR per rail, each SRAM at 6 mW | 3% | 0.36% | sign-off |
-| last site row's flags after the last beat, four lanes | 40 clk_core cycles | 23 | bench `+test=workload` |
-| camera stalls | 0 | 0 | bench `+test=workload` |
-| 200 worst endpoints, pre-route against extracted | 0.3 ns | 0.21 ns | project correlation check |
-| total wire capacitance, pre-route against extracted | 5% | +0.3% | project correlation check |
-| each stage's slack on those endpoints within its margin (functional endpoints; scan-data endpoints from global route on) | place 0.85, repair 0.70, grt 0.25 ns | 0.35, 0.39, 0.21 ns; scan-data at global route 0.10 ns | project correlation check |
-| planned size | about 38,000 placed cells | 37,883 placed cells at four lanes (30,761 synthesized) | sign-off |
-| coverage | 90% of lines and branches | 99.5% lines, 99.5% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 in `make signoff`, 26 of 30 in the release run (**open**: the verdict changes between runs), 15 of 20 | sign-off |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS and antennas clean | sign-off |
+| target | limit | 1.0 (r12) | 1.1 (r14) | source |
+|---|---|---|---|---|
+| clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns, setup slack >= 0 | +0.615 ns | +0.540 ns worst over both modes and all corners | sign-off |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.051 ns | +0.051 ns | sign-off |
+| clk_cam 62.5 MHz, hclk 50 MHz, port budgets (cam 6.4, flag 6.0, AHB 9.0, scan 8.0 ns) | as the specification's limits | met | met (slack, sdc, constrained pass) | sign-off |
+| clk_core insertion delay and skew, all sinks (new flops included), every corner and mode | 3.5 ns, 0.6 ns | 2.66 to 3.26 ns, skew 0.596 ns at ss | 2.68 to 3.26 ns, skew 0.584 ns at ss, 8,950 sinks | project clock-tree check |
+| slew at every SRAM input pin, ss, both modes | 0.30 ns (clock pins 0.25 ns), the project's limit | 0.183, 0.169, 0.212 ns | 0.183 ns data, 0.169 ns address, 0.213 ns clock | project SRAM pin check |
+| scan shift, eight chains, 25 MHz | timed, chains intact | 9,662 flops | 9,711 flops in chains of 1,213 and 1,214, 9,777 bits shifted with 0 wrong | project scan check |
+| no 1.0 cell moved or resized; pins, pin order, outline kept | 0 changes | | 0 moved, 0 resized, 120 dead gates removed (listed) | sign-off frozen |
+| cells added by the ECO (patch 490, spares 450, repair) | at most 1,300 | | 1,175 | sign-off goals |
+| spare clusters, reach from every unit's registers | about 1% of the cells, 150 um | | 50 clusters, 450 cells (1.2%), 74 um at most | ECO stage |
+| outline | 3:2, 45% starting utilization; die at most 6,366,600 um2 | 46.3% routed | die 3083.38 x 2064.48 um (6,365,576 um2), 46.4% | sign-off |
+| power grid met4 and met5, static IR per rail, each SRAM at 6 mW | 3% | 0.36% | 0.36% | sign-off |
+| last site row's flags after the last beat, four lanes | 40 clk_core cycles | 23 | 23 | bench `+test=workload` |
+| camera stalls | 0 | 0 | 0 | bench `+test=workload` |
+| `LAST_TOTALS` read window at the ports | new pair from 40 clk_core edges after the grid's last pixel | | met in every run with images | bench |
+| planned size | about 38,000 placed cells | 37,883 | 38,938 placed cells (30,865 synthesized) | sign-off |
+| coverage | 90% of lines and branches | 99.5%, 99.5% | 99.5% lines, 99.3% branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 or 26, 15 | 25 of 30 (**open**, 'tool:' row), 15 of 20 | sign-off |
+| weight-store survivor changes no output | proved | | proved in 41 s, bad case refuted | `make mutant-proof` |
+| DRC, LVS, antennas | clean | clean | 0 DRC markers, LVS and antennas clean | sign-off |
 
-Power on the workload at the typical corner is 124 mW, of which the nine
-SRAMs take 83 mW. Figures on paths through the SRAMs, power and IR are
+Power on the workload at the typical corner is 124.3 mW, as in 1.0, of which the
+nine SRAMs take about 83 mW (run r12). Figures on paths through the SRAMs, power and IR are
 estimates, since the kit's SRAMs have typical timing views only, and those
 views are characterised for input slews up to 0.04 ns.
+
+## What changed since 1.0
+
+* `LAST_TOTALS` at 0x34: the occupied and erasure counts of the last
+  completed image, read-only, with its read window given at the ports
+  (Himalia-SCL interface, Image totals).
+* `ahb_hrdata` no longer changes at the end of a transfer that a core reset
+  ends with ERROR when the core's acknowledge comes in the same cycle, as the
+  specification's idle rule requires. The 1.1 testbench found this in 1.0.
+* 50 clusters of spare cells (450 cells) for later metal-only changes, placed
+  so that every unit has one within 150 um of its registers (`doc/plan.rst`,
+  `doc/integration.rst`).
+
+The change is an ECO on the 1.0 database, which `make final` still rebuilds
+from the unchanged files (its hand-off views equal release 1.0's checksums).
+The RTL, model, vector and bench changes are patches in `eco/` that make
+applies to a copy in `build/eco/src`, and `eco/totals.tcl` puts the
+resynthesized cones of the new and changed registers and the spares into the
+1.0 layout. No 1.0 cell moved or changed size, and the pins, pin order and
+outline are 1.0's (`[frozen]` in `signoff/himalia_scl_eco.toml`).
 
 ## Status
 
 Closed:
 
-* the specification (`doc/interface.rst`), the plan with its budgets and
-  floorplan (`doc/plan.rst`), the review table (`doc/design_review.rst`);
+* the specification (`doc/interface.rst`), the plan with its budgets,
+  floorplan and the 1.1 ECO (`doc/plan.rst`), the review table with the 1.1
+  rows E1 to E5 (`doc/design_review.rst`);
 * the reference model and its vectors, the RTL at full size with four lanes,
-  and the testbench: all twelve runs pass with every output checked on every
-  edge, with coverage at 99.5% of lines;
-* the flow from RTL to GDS in both modes, ending with a scripted ECO stage on
-  the extracted block: timing, clocks, electrical rules, antennas, DRC, LVS,
-  power grid and IR pass in sign-off, and so do equivalence, the register
-  check (every register by name, with no retimed entry), crossings and
-  gate-level simulation;
+  and the testbench, for 1.0 and as patched for 1.1: all twelve runs pass
+  with every output checked on every edge;
+* the flow from RTL to GDS for 1.0, and the 1.1 ECO stage on its database:
+  timing, clocks, electrical rules, antennas, DRC, LVS, power grid and IR
+  pass in sign-off, and so do equivalence, the register check, crossings,
+  gate-level simulation and the frozen check;
 * the project's scan shift, four-state reset, clock-tree, SRAM pin slew,
-  floorplan and correlation checks, each with a bad case that must fail;
-* the hand-off views and their check, the integration notes
+  floorplan, correlation and 1.0 base checks, each with a bad case that must
+  fail, and the own proof of the weight-store mutant (`make mutant-proof`);
+* the hand-off views of 1.1 and their check, the integration notes
   (`doc/integration.rst`) and the correlation and stage-margin record for the
   next block (`doc/correlation.rst`).
 
 Open (it stands in `signoff/pending` with its figure):
 
-* **mutants** (a 'tool:' row): the weight-store mutant at
-  `scl_weight_store.sv:440` changes no output, but the command's proof of it
-  finished in only 4 of 11 runs (r08, r11, the release run of r13 and one
-  function-check run), which count 26 of 30 and meet the bar; the other 7
-  (among them r12 and the `make signoff` of r13) ran out of a fixed 20 s CPU
-  limit that patience does not raise and count 25 of 30. The pending row keeps
-  the runs that count 25 OPEN, and a run that counts 26 then fails on the
-  unused row. No own check stands in for the proof, and CI leaves the mutant
-  check to the full sign-off. Four attempts have missed the other four
-  survivors: the bench written from the specification, tests aimed at each
-  survivor, traces of each trigger over all runs, and tests with the timing
-  built in plus a check of every output on every edge. They change nothing
+* **mutants** ('tool:' rows for both configurations): the weight-store
+  mutant at `scl_weight_store.sv:440` changes no output, but the command's
+  proof of it runs under a fixed 20 s CPU limit that patience does not raise,
+  and it finished in only 4 of the 11 runs of release 1.0 (which then count
+  26 of 30 and meet the bar) and in neither of the two full 1.1 runs. `make
+  mutant-proof`, the own check that stands in, proves with Yosys and ABC and
+  no time or conflict limit that the mutant changes no output of
+  `himalia_scl` (41 s), and its bad case, another change of the same
+  statement, ends with outputs that differ. A run whose proof finishes fails
+  on the then unused pending row. The other four survivors change nothing
   that the ports show within the specification (`runs/r08_signoff.rst`,
-  `runs/r12_signoff.rst`, `runs/r13_release.rst`).
+  `runs/r12_signoff.rst`); four different attempts did not catch them. The
+  patched RTL moved the draw by one mutant, which fell in the new code and
+  was caught (`runs/r14_eco.rst`).
+* The register check leaves 14 compare points to random simulation, among
+  them outputs of the new popcount (`u_regs.count_erasure[1]` to `[3]`).
 
-The RTL is frozen at commit b2c7740: from there an RTL change needs a reason
-from a report, a review or a failing test. The locked die limit is the outline
-at the freeze, 3083.84 x 2064.48 um.
+## Release 1.0
+
+Release 1.0 is commit c41b21f (`runs/r13_release.rst`), not signed off for
+the same mutant row. The same checkout rebuilds it: `make final` builds its
+database and `make handoff RELEASE=1.0` its views, and `make base-check`
+compares those views with release 1.0's checksums (`runs/r13_handoff.sha256`,
+the GDS aside). Its sign-off configuration is `signoff/himalia_scl.toml`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, and sign-off's early run |
-| `make place` | synthesis, floorplan, scan, power grid and placement (outputs in `build/flow/`) |
-| `make final` | the rest of the flow: clock tree, repair, routing, fill, extraction, the ECO stage (a copy when no endpoint misses, else one repair round on the routed block) and the GDS |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die) |
-| `make signoff` | the whole flow, the full sign-off run and the project's own checks (scan shift, four-state reset, clock tree, SRAM pin slew, floorplan, correlation, hand-off views) |
+| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, the own mutant proof, sign-off's early run, and for 1.1 the patched copy's model, vectors, sign-off function checks and reset check |
+| `make place`, `make final` | the 1.0 flow: synthesis, floorplan, scan, power grid and placement, then clock tree, repair, routing, fill, extraction, the timing ECO stage and the GDS (outputs in `build/flow/`) |
+| `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on the 1.0 database, and the GDS (outputs in `build/eco/`) |
+| `make handoff` | the 1.1 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.0` builds 1.0's in `build/handoff_1.0/` |
+| `make signoff` | both releases: each flow, each full sign-off run and the project's own checks (scan shift, four-state reset, clock tree, SRAM pin slew, floorplan, correlation, own mutant proof, 1.0 base views, hand-off views) |
 
 `build/` is scratch space and may be a link to a folder outside the checkout.
 Every stage is redone when the content of its inputs changes.
@@ -119,8 +148,9 @@ in `tests/cases/FORMAT.txt`.
 The project needs the `signoff` command (the sign-off: only its `SIGNOFF
 PASS` signs the block off), the synthesis, layout, simulation and equivalence
 tools listed with their versions in [tools/README.rst](tools/README.rst),
-OpenROAD and KLayout (pictures, the floorplan check, the GDS merge),
-Verilator, Python 3, GNU make and the sky130A PDK with `sky130_fd_sc_hd` and
-`sky130_sram_macros` under `$PDK_ROOT`. The hand-off views' GDS step and
-their check read the GDS through KLayout's Python module, from the
-interpreter that `$PYTHON_EXE` names.
+OpenROAD and KLayout (pictures, the floorplan check, the GDS merge), Yosys
+and ABC (the own mutant proof), Verilator, Python 3, GNU make, patch and the
+sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` under
+`$PDK_ROOT`. The hand-off views' GDS step and their check read the GDS
+through KLayout's Python module, from the interpreter that `$PYTHON_EXE`
+names.

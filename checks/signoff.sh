@@ -18,19 +18,9 @@ step() {
     fi
 }
 
-# A sign-off run in the background; its step passes on SIGNOFF PASS alone.
-declare -A runs
-start_signoff() {
-    local name=$1
-    shift
-    echo "== $name: signoff run $* (in the background)"
-    signoff run "$@" > "build/signoff_logs/$name.log" 2>&1 &
-    runs[$name]=$!
-}
-
+# The verdict of a sign-off run that ran in the background; its step passes on SIGNOFF PASS alone.
 finish_signoff() {
     local name=$1
-    wait "${runs[$name]}"
     echo "== $name: $(tail -n 1 "build/signoff_logs/$name.log")"
     if ! tail -n 1 "build/signoff_logs/$name.log" | grep -q "^SIGNOFF PASS"; then
         failures+=("$name")
@@ -43,9 +33,14 @@ finish_signoff() {
 step flow make final
 step eco_flow make eco
 
-# The sign-off runs only read what the flows built, so they run beside the checks.
-start_signoff signoff signoff/himalia_scl.toml --out build/signoff
-start_signoff eco_signoff signoff/himalia_scl_eco.toml --out build/signoff_eco
+# The sign-off runs only read what the flows built, so they run beside the checks, one after the
+# other: two at once ran out of memory in the routing check (its tile routers were killed).
+echo "== signoff, eco_signoff: signoff run of both configurations, in turn, in the background"
+{
+    signoff run signoff/himalia_scl.toml --out build/signoff > build/signoff_logs/signoff.log 2>&1
+    signoff run signoff/himalia_scl_eco.toml --out build/signoff_eco > build/signoff_logs/eco_signoff.log 2>&1
+} &
+runs=$!
 
 step scan_shift make scan-check scan-check-bad
 step four_state make xcheck xcheck-bad
@@ -62,6 +57,7 @@ step eco_clock_tree make eco-clock-check
 step eco_sram_slew make eco-sram-slew-check
 step handoff make handoff handoff-check handoff-check-bad
 
+wait $runs
 finish_signoff signoff
 finish_signoff eco_signoff
 

@@ -230,10 +230,10 @@ index 7b836d1..4531e40 100644
    // DROP_COUNT to its stop, with flag_ready held low over 4100 closed images
 diff --git a/tb/bench_totals.svh b/tb/bench_totals.svh
 new file mode 100644
-index 0000000..af88ee2
+index 0000000..3a746e0
 --- /dev/null
 +++ b/tb/bench_totals.svh
-@@ -0,0 +1,369 @@
+@@ -0,0 +1,366 @@
 +// LAST_TOTALS values the block may show at each moment, and reads around the end of every image
 +
 +  localparam logic [15:0] REG_LAST_TOTALS = 16'h0034;
@@ -242,12 +242,13 @@ index 0000000..af88ee2
 +  // clk_core edges after the grid's last pixel from which a read must see the new pair (four lanes)
 +  localparam int TOTALS_WINDOW_EDGES = 40;
 +
-+  // The reader starts this many beats ahead of the grid's last pixel, then waits 28 ns more for
-+  // each image, modulo 240 ns, the common period of the three clocks. Over 60 images its reads
-+  // meet the beat at every phase of hclk and clk_core.
-+  localparam int TOTALS_LEAD_BEATS = 20;
++  // The reader starts this many beats ahead of the grid's last pixel and waits 28 ns more for
++  // each image, modulo 480 ns. A read takes 180 ns and the reads alternate between LAST_TOTALS
++  // and IMAGE_COUNT, so 480 ns (40 clk_core cycles, twice the 240 ns common period of the three
++  // clocks) moves the reads of each register over every edge of the window within 120 images.
++  localparam int TOTALS_LEAD_BEATS = 40;
 +  localparam int TOTALS_SWEEP_STEP_NS = 28;
-+  localparam int TOTALS_SWEEP_SPAN_NS = 240;
++  localparam int TOTALS_SWEEP_SPAN_NS = 480;
 +
 +  // values the register may hold outside a window, more than one after a reset cut an image
 +  logic [31:0] totals_settled [$] = '{32'd0};
@@ -493,19 +494,15 @@ index 0000000..af88ee2
 +                 $sformatf("IMAGE_COUNT (%0d)", rdata[15:0]), address_time);
 +  endfunction
 +
-+  // The reader's own IMAGE_COUNT reads, which may fall while the next image has started.
++  // The reader's own IMAGE_COUNT reads inside a window, where the next image may have started.
++  // Other reads of the counter are left to the counter checks, because scripts clear it.
 +  function automatic void totals_count_check(logic [31:0] rdata, realtime address_time, longint address_edge);
-+    if (!totals_count_known || !totals_window_open || address_time < totals_window_time)
++    if (!totals_count_known || !totals_in_window(address_time, address_edge))
 +      return;
-+    if (totals_in_window(address_time, address_edge)) begin
-+      if (rdata != 32'(totals_count_before) && rdata != 32'(totals_count_after))
-+        fail($sformatf("IMAGE_COUNT read %0d %0d clk_core edges after the grid's last pixel of image %0d, expected %0d or %0d",
-+                       rdata, address_edge - totals_window_edge, totals_window_image, totals_count_before, totals_count_after));
-+      totals_count_seen(rdata, address_time, address_edge);
-+    end else if (rdata != 32'(totals_count_after)) begin
-+      fail($sformatf("IMAGE_COUNT read %0d %0d clk_core edges after the grid's last pixel of image %0d, expected %0d",
-+                     rdata, address_edge - totals_window_edge, totals_window_image, totals_count_after));
-+    end
++    if (rdata != 32'(totals_count_before) && rdata != 32'(totals_count_after))
++      fail($sformatf("IMAGE_COUNT read %0d %0d clk_core edges after the grid's last pixel of image %0d, expected %0d or %0d",
++                     rdata, address_edge - totals_window_edge, totals_window_image, totals_count_before, totals_count_after));
++    totals_count_seen(rdata, address_time, address_edge);
 +  endfunction
 +
 +  // Reader

@@ -159,3 +159,13 @@ where the sign-off column names a run.
      - 0
      - 46.4% of 6.26 mm2, 38,938 cells
      - r14_eco.rst
+   * - r15
+     - 547dfc1
+     - release 1.1 from a clean checkout beside the lock: make signoff and the release run
+     - +0.540
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 46.4% of 6.26 mm2, 38,938 cells
+     - r15_release.rst

@@ -1,8 +1,8 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. **Release 1.1 is not signed off**: in its closing
-run r14 every check of its sign-off configuration passed but the mutant
+array controller. **Release 1.1 (commit 547dfc1) is not signed off**: in its release run
+r15 every check of its sign-off configuration passed except the mutant
 check, 25 of 30 mutants caught where 26 are needed. The check's proof of one
 survivor runs out of a fixed CPU limit in most runs, and the project's own
 proof (`make mutant-proof`) shows that this mutant changes no output (see
@@ -22,14 +22,20 @@ with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
 
 ## Release 1.1: targets and results
 
-Release 1.1 is the routed 1.0 block with a functional ECO (see What changed
-since 1.0). Figures come from run r14 (`runs/r14_eco.rst`) on the 1.1 layout,
-which the release run r15 (`runs/r15_release.rst`) rebuilt from a clean
-checkout. Sign-off figures are those of `signoff/himalia_scl_eco.toml`, the
-release's own configuration, and the project's checks ran on the same
-layout. The 1.0 column is release 1.0's run r12.
+Release 1.1 is commit 547dfc1, the routed 1.0 block with a functional ECO
+(see What changed since 1.0). From a clean checkout of that commit beside
+the lock folder, with an empty build folder, `make signoff` ended SIGNOFF
+OPEN for both configurations with only the mutant row open, and `signoff run
+signoff/himalia_scl_eco.toml --release` on its results ended SIGNOFF FAIL
+with 30 checks passing, lock and frozen among them, and the mutant check
+failing, since a release run takes no pending row (`runs/r15_release.rst`).
+Its layout is byte-identical to that of the closing run r14
+(`runs/r14_eco.rst`), and the figures below are those of both runs.
+Sign-off figures are those of `signoff/himalia_scl_eco.toml`, the release's
+own configuration, and the project's checks ran on the same layout. The 1.0
+column is release 1.0's run r12.
 
-| target | limit | 1.0 (r12) | 1.1 (r14) | source |
+| target | limit | 1.0 (r12) | 1.1 (r14, r15) | source |
 |---|---|---|---|---|
 | clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns, setup slack >= 0 | +0.615 ns | +0.540 ns worst over both modes and all corners | sign-off |
 | hold at ff, 50 ps uncertainty | slack >= 0 | +0.051 ns | +0.051 ns | sign-off |
@@ -103,7 +109,7 @@ Open (it stands in `signoff/pending` with its figure):
   mutant at `scl_weight_store.sv:440` changes no output, but the command's
   proof of it runs under a fixed 20 s CPU limit that patience does not raise,
   and it finished in only 4 of the 11 runs of release 1.0 (which then count
-  26 of 30 and meet the bar) and in neither of the two full 1.1 runs. `make
+  26 of 30 and meet the bar) and in none of the four full 1.1 runs. `make
   mutant-proof`, the own check that stands in, proves with Yosys and ABC and
   no time or conflict limit that the mutant changes no output of
   `himalia_scl` (41 s), and its bad case, another change of the same

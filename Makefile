@@ -166,8 +166,10 @@ ci:
 	bash checks/ci.sh
 include flow/backend.mk
 include eco/eco.mk
+include eco/release_1_2/release.mk
 include flow/handoff.mk
 include checks/mutant_proof.mk
+include checks/last_totals_proof.mk
 
 #
 # Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks

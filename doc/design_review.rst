@@ -8,7 +8,8 @@ shown with its failing case, and the plan and the specification were fixed.
 DR1 to DR11 come from the first review of the plan, R2-1 to R2-6 from the
 second, and DR12 and DR13 were found while the reset scheme was specified.
 E1 to E5 come from the review of the plan for release 1.1, the image totals
-as an ECO on the 1.0 block. The last column gives the testbench run
+as an ECO on the 1.0 block, and MR1 to MR5 from that of release 1.2, the
+revision and the search status as a metal-only ECO on the 1.1 block. The last column gives the testbench run
 (``+test=NAME``) or flow check that covers the finding.
 
 .. list-table::
@@ -270,3 +271,56 @@ as an ECO on the 1.0 block. The last column gives the testbench run
        not signed off, with the open row and the own check that stands in
        for it.
      - the README's verdict lines and the 1.1 release record
+   * - MR1
+     - The 1.2 patches stand in ``eco/`` beside those of 1.1. The 1.1 stage's
+       pattern (``eco/*.patch``) then picks them up, ``make eco`` builds the
+       1.1 copy with the 1.2 RTL, and neither the 1.1 base nor its
+       ``[frozen]`` start holds any longer.
+     - serious
+     - The 1.2 patches stand in ``eco/release_1_2/`` with their own make
+       include, which patches a copy of the 1.1 patched sources. The 1.1
+       stage and its patches are unchanged.
+     - ``make eco`` keeps its 1.1 patch unchanged (its stamps did not move
+       in r16); the check of the 1.1 views against r15's checksums has not
+       run yet
+   * - MR2
+     - ``valley_busy`` is taken as ``state != IDLE``. With the search
+       enabled the state passes through IDLE for one cycle between two
+       sites, so a read there returns 0 while the search runs.
+     - serious
+     - The bit is the search's clock-gate enable register (``valley_enable``
+       or not idle, one cycle late), which reads 1 throughout an enabled
+       search. The specification gives the window after a clear.
+     - ``+test=valley``, reads of ``STATUS`` throughout searches against the
+       model
+   * - MR3
+     - A bench check that an AHB write of the site table stands after the
+       clear passes with the bit stuck at 0, because that write stands
+       whatever the bit says.
+     - serious
+     - The use of the bit is that the site table is final once a read
+       returns 0. The bench clears ``valley_enable`` across the end of the
+       valley find and the write, polls to 0, and reads the site under way
+       twice over a long gap.
+     - ``+test=valley``, the clear sweep
+   * - MR4
+     - ``LAST_TOTALS`` with ``IMAGE_COUNT`` saturated needs 65,535 images,
+       over a second of simulated time, far beyond a bench run.
+     - serious
+     - The specification states that ``LAST_TOTALS`` takes every image
+       whatever ``IMAGE_COUNT`` holds, and a formal check of the register
+       unit proves it.
+     - ``make last-totals-proof`` and its bad case (the update gated by the
+       count), in CI
+   * - MR5
+     - An incremental global and detailed route on the routed 1.1 block
+       moves neighbouring nets and clock trunks, and lowering the top layer
+       stops at old guides.
+     - serious
+     - The changed and tie nets are routed in a scratch session from the
+       DEF with every other net held as special wiring, and only their
+       wiring is spliced into the rewired DEF.
+     - ``eco/release_1_2/held_route.tcl`` and ``splice.py`` (r16: every
+       other net byte-identical); ``[frozen]`` with ``base_layers`` and
+       ``clock_tree`` has not run, since the 1.2 layout still breaks the
+       slew limit

@@ -169,3 +169,13 @@ where the sign-off column names a run.
      - 0
      - 46.4% of 6.26 mm2, 38,938 cells
      - r15_release.rst
+   * - r16
+     - 3e234ac + work
+     - 1.2 metal-only ECO, spliced route; stops at the slew check
+     - +0.370
+     - 0
+     - +0.053
+     - 
+     - 0
+     - 14 spare cells used, 34 nets rerouted
+     - r16_metal_eco.rst

@@ -20,6 +20,20 @@ with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
 
 <img src="doc/images/routed_1_1.png" width="480" alt="routed block, release 1.1">
 
+## Release 1.2: in progress
+
+Release 1.2 puts the revision into `ID` (0x53434C12) and adds
+`STATUS.valley_busy`, as a metal-only ECO on the 1.1 database. It is **not
+cut**: the specification, RTL, model and bench patches are in
+`eco/release_1_2/`, and `make eco12` rewires the 1.1 spare cells and routes
+only the changed nets, with every other net of the 1.1 DEF kept byte for
+byte. Its last step stops because 31 pins break the 1.0 ns slew limit at ss
+(worst 1.80 ns), while setup (+0.370 ns) and hold (+0.053 ns) are met and
+sign-off's equivalence check of the rewired layout against the 1.2 netlist
+passes (`runs/r16_metal_eco.rst`, on top of commit 3e234ac). The formal check that
+`LAST_TOTALS` takes every image at any `IMAGE_COUNT` passes in CI (`make
+last-totals-proof`). Release 1.1 below stays the current hand-off.
+
 ## Release 1.1: targets and results
 
 Release 1.1 is commit 547dfc1, the routed 1.0 block with a functional ECO
@@ -121,6 +135,11 @@ Open (it stands in `signoff/pending` with its figure):
   was caught (`runs/r14_eco.rst`).
 * The register check leaves 14 compare points to random simulation, among
   them outputs of the new popcount (`u_regs.count_erasure[1]` to `[3]`).
+* **release 1.2** (`eco12_layout` in `signoff/pending`): the metal-only ECO
+  stage breaks the slew limit on 31 pins (worst 1.80 ns against 1.0 ns), so
+  there is no 1.2 layout, sign-off run, hand-off or release yet. Its
+  `[frozen]` table and goals, the checks of the 1.2 layout and the 1.1 base
+  check are not written yet (`runs/r16_metal_eco.rst`).
 
 ## Release 1.0
 

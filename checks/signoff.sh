@@ -1,6 +1,6 @@
 #!/bin/bash
-# Both releases to GDS, their sign-off runs and the project's own checks; every step runs, and the
-# summary says which failed.
+# The three releases to GDS, the sign-off run of release 1.2 and the project's own checks; every step
+# runs, and the summary says which failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 failures=()
@@ -29,37 +29,35 @@ finish_signoff() {
     fi
 }
 
-# Release 1.0, the frozen block, and release 1.1, the image totals as an ECO on it
+# Release 1.0, the frozen block, release 1.1, the image totals as an ECO on it, and release 1.2, the
+# revision and search status as a metal-only ECO on 1.1
 step flow make final
 step eco_flow make eco
+step eco12_flow make eco12
 
-# The sign-off runs only read what the flows built, so they run beside the checks, one after the
-# other: two at once ran out of memory in the routing check (its tile routers were killed).
-echo "== signoff, eco_signoff: signoff run of both configurations, in turn, in the background"
-{
-    signoff run signoff/himalia_scl.toml --out build/signoff > build/signoff_logs/signoff.log 2>&1
-    signoff run signoff/himalia_scl_eco.toml --out build/signoff_eco > build/signoff_logs/eco_signoff.log 2>&1
-} &
+# The sign-off run only reads what the flows built, so it runs beside the checks. The 1.0 and 1.1
+# configurations stay runnable alone (make signoff-1.0, make signoff-1.1).
+echo "== eco12_signoff: signoff run of the 1.2 configuration, in the background"
+signoff run signoff/himalia_scl_1_2.toml --out build/signoff_eco12 > build/signoff_logs/eco12_signoff.log 2>&1 &
 runs=$!
 
-step scan_shift make scan-check scan-check-bad
-step four_state make xcheck xcheck-bad
-step clock_tree make clock-check clock-check-bad
-step sram_slew make sram-slew-check sram-slew-check-bad
-step floorplan make floorplan-check floorplan-check-bad
-step correlation make correlation correlation-bad
+# Release 1.2's layout
+step eco12_scan_shift make eco12-scan-check
+step eco12_four_state make eco12-xcheck
+step eco12_clock_tree make eco12-clock-check
+step eco12_sram_slew make eco12-sram-slew-check
+step last_totals_proof make last-totals-proof last-totals-proof-bad
 step mutant_proof make mutant-proof mutant-proof-bad
-step base_views make base-check base-check-bad
-
-step eco_scan_shift make eco-scan-check eco-scan-check-bad
-step eco_four_state make eco-xcheck
-step eco_clock_tree make eco-clock-check
-step eco_sram_slew make eco-sram-slew-check
 step handoff make handoff handoff-check handoff-check-bad
 
+# The 1.0 flow's own checks, and the 1.0 and 1.1 views against their release records
+step floorplan make floorplan-check floorplan-check-bad
+step correlation make correlation correlation-bad
+step base_views make base-check base-check-bad
+step base_views_1_1 make base-check-1.1 base-check-1.1-bad
+
 wait $runs
-finish_signoff signoff
-finish_signoff eco_signoff
+finish_signoff eco12_signoff
 
 echo
 for name in "${failures[@]}"; do

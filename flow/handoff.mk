@@ -2,16 +2,20 @@
 
 .PHONY: handoff handoff-check handoff-check-bad
 
-# Release 1.1, the default, hands off the image-totals ECO layout; RELEASE=1.0 the frozen 1.0 layout.
-RELEASE ?= 1.1
+# Release 1.2, the default, hands off the metal-only ECO layout; RELEASE=1.1 the image-totals ECO
+# layout and RELEASE=1.0 the frozen 1.0 layout.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 HANDOFF_FLOW := $(FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff_1.0
 else ifeq ($(RELEASE),1.1)
 HANDOFF_FLOW := $(ECO_FLOW_DIR)
+HANDOFF_DIR := $(BUILD)/handoff_1.1
+else ifeq ($(RELEASE),1.2)
+HANDOFF_FLOW := $(R12_FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 HANDOFF_FINAL := $(HANDOFF_FLOW)/final
 HANDOFF_WORK := $(HANDOFF_FLOW)/handoff

@@ -52,9 +52,12 @@ foreach name $names {
 }
 if {[llength $faults]} { fail "cannot route the listed nets:\n  [join $faults "\n  "]" }
 
-dict for {name net} $listed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Wiring that a listed net still carries is where the router starts from.
+if {!([info exists ::env(KEEP_WIRES)] && $::env(KEEP_WIRES))} {
+    dict for {name net} $listed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
 }
 
 proc via_boxes {via x y} {
@@ -230,7 +233,9 @@ if {$top_layer eq $::place(max_layer)} {
 foreach {layer adjustment} $::route(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file [file join $::report_dir held_route.congestion.rpt] -verbose
+# Where every spare of a cluster is used, the held wiring leaves the global router a track or two
+# short at the cluster. The detailed router finds room there, and its violation count decides.
+global_route -congestion_report_file [file join $::report_dir held_route.congestion.rpt] -allow_congestion -verbose
 
 # The listed nets are dont_touch, so that antenna repair in the router adds no diode to them.
 dict for {name net} $listed { $net setDoNotTouch 1 }

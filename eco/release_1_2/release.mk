@@ -58,12 +58,12 @@ R12_PLAN := $(R12_DIR)/plan.tcl
 R12_NETS := $(R12_DIR)/nets.txt
 R12_LIBERTY := $(CELL_REF)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach macro,$(SRAM_MACROS),$(SETUP_DIR)/$(macro).lib)
 INPUTS_r12_plan := eco/release_1_2/difference.py eco/cones.py eco/release_1_2/changed_registers.txt \
-    $(ECO_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_DEF) $(R12_NETLIST) $(R12_LIBERTY)
+    $(ECO_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_DEF) $(ECO_FINAL_DIR)/$(DESIGN_TOP).ss.spef $(R12_NETLIST) $(R12_LIBERTY)
 $(R12_STAMPS)/r12_plan.sum: $(ECO_DB) $(R12_NETLIST)
 
 $(R12_PLAN): $(R12_STAMPS)/r12_plan.sum
 	$(call run_stage,eco12_plan,python3 eco/release_1_2/difference.py --base $(ECO_FINAL_DIR)/$(DESIGN_TOP).v \
-	    --base-def $(ECO_DEF) --patched $(R12_NETLIST) --liberty $(R12_LIBERTY) \
+	    --base-def $(ECO_DEF) --spef $(ECO_FINAL_DIR)/$(DESIGN_TOP).ss.spef --patched $(R12_NETLIST) --liberty $(R12_LIBERTY) \
 	    --changed eco/release_1_2/changed_registers.txt --tcl $@ --nets $(R12_NETS) --report $(R12_DIR)/plan.rpt \
 	    > $(LOGS)/eco12_plan.log 2>&1)
 	@grep "^spare cells used\|^nets whose" $(R12_DIR)/plan.rpt
@@ -78,13 +78,14 @@ $(R12_STAMPS)/r12_layout.sum: $(R12_PLAN) $(ECO_DB)
 $(R12_DEF): $(R12_STAMPS)/r12_layout.sum
 	@rm -rf $(R12_FLOW_DIR) && mkdir -p $(R12_FINAL_DIR)
 	$(call run_stage,eco12_rewire,FLOW_DIR=$(R12_FLOW_DIR) BASE_DB=$(ECO_DB) PLAN_TCL=$(R12_PLAN) ROUTE_NETS=$(R12_NETS) \
-	    PATCHED_DEF=$(R12_REWIRED) $(call layout,eco/release_1_2/rewire.tcl,$(LOGS)/eco12_rewire.log))
-	$(call run_stage,eco12_route,FLOW_DIR=$(R12_FLOW_DIR) PATCHED_DEF=$(R12_REWIRED) ROUTE_NETS=$(R12_NETS) \
-	    ROUTED_DEF=$(R12_ROUTED) ROUTE_TOP_LAYER=met4 ROUTE_THREADS=4 \
+	    ROUTE_LIST=$(R12_DIR)/route.txt KEEP_WIRES=1 PATCHED_DEF=$(R12_REWIRED) \
+	    $(call layout,eco/release_1_2/rewire.tcl,$(LOGS)/eco12_rewire.log))
+	$(call run_stage,eco12_route,FLOW_DIR=$(R12_FLOW_DIR) PATCHED_DEF=$(R12_REWIRED) ROUTE_NETS=$(R12_DIR)/route.txt \
+	    KEEP_WIRES=1 ROUTED_DEF=$(R12_ROUTED) ROUTE_TOP_LAYER=met4 ROUTE_THREADS=4 \
 	    $(call layout,eco/release_1_2/held_route.tcl,$(LOGS)/eco12_route.log))
 	@grep "^held" $(LOGS)/eco12_route.log
 	$(call run_stage,eco12_splice,python3 eco/release_1_2/splice.py --patched $(R12_REWIRED) --routed $(R12_ROUTED) \
-	    --nets $(R12_NETS) --out $@.tmp --report $(R12_DIR)/splice.rpt > $(LOGS)/eco12_splice.log 2>&1)
+	    --nets $(R12_DIR)/route.txt --out $@.tmp --report $(R12_DIR)/splice.rpt > $(LOGS)/eco12_splice.log 2>&1)
 	$(call run_stage,eco12_import,FLOW_DIR=$(R12_FLOW_DIR) FINAL_DEF=$@.tmp \
 	    $(call layout,eco/release_1_2/import.tcl,$(LOGS)/eco12_import.log))
 	@mv $@.tmp $@
@@ -106,3 +107,65 @@ $(R12_GDS): $(R12_STAMPS)/r12_gds.sum $(R12_SPEF)
 
 eco12: $(R12_GDS)
 	@cat $(R12_DIR)/finish.rpt | head -n 6
+
+#
+# Checks of the 1.2 layout, which keeps the 1.1 clock tree and scan chains
+#
+eco12-clock-check: $(R12_SPEF)
+	@mkdir -p $(LOGS)
+	@status=0; $(call clock_check,$(R12_DEF),$(LOGS)/eco12_clock_check.log) || status=$$?; \
+	grep -E "^(tree|sinks|scene|func|shift|FAIL|clock tree check)" $(LOGS)/eco12_clock_check.log; \
+	if [ $$status -ne 0 ]; then echo "clock check failed, see $(LOGS)/eco12_clock_check.log"; exit 1; fi
+
+eco12-sram-slew-check: $(R12_SPEF)
+	@mkdir -p $(LOGS)
+	@status=0; $(call sram_slew_check,$(R12_DEF),$(LOGS)/eco12_sram_slew.log) || status=$$?; \
+	grep -E "^(pins|scene|func|shift|FAIL|SRAM pin slew check)" $(LOGS)/eco12_sram_slew.log; \
+	if [ $$status -ne 0 ]; then echo "SRAM pin slew check failed, see $(LOGS)/eco12_sram_slew.log"; exit 1; fi
+
+# Scan shift through the 1.2 layout's chains, against the chain record of the 1.1 stage
+R12_SCAN_DIR := $(BUILD)/eco12_scan_check
+eco12_scan_trace = CHECK_DEF=$(R12_DEF) CHECK_OUT=$(1) CHECK_RECORD=$(ECO_CHAINS) \
+    CHECK_MUTATE= $(call layout,checks/scan_chains.tcl,$(1)/trace.log)
+
+eco12-scan-check: $(R12_SPEF)
+	@rm -rf $(R12_SCAN_DIR) && mkdir -p $(R12_SCAN_DIR)
+	@if ! $(call eco12_scan_trace,$(R12_SCAN_DIR)); then grep -E "^(chain|FAIL)" $(R12_SCAN_DIR)/trace.log; \
+	    echo "scan trace failed, see $(R12_SCAN_DIR)/trace.log"; exit 1; fi
+	@grep -E "^(chain|scan chains)" $(R12_SCAN_DIR)/trace.log
+	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY=#1"; \
+	   for file in $(SCAN_MODELS) $(R12_SCAN_DIR)/$(DESIGN_TOP).v checks/scan_shift_tb.sv; do echo "$$file"; done; \
+	   cat $(R12_SCAN_DIR)/chains.args; } > $(R12_SCAN_DIR)/files.f
+	@$(call simulate_netlist,$(R12_SCAN_DIR)/files.f,scan_shift_tb,$(R12_SCAN_DIR)/shift.log)
+	@grep -E "^(scan shift|chain)" $(R12_SCAN_DIR)/shift.log
+
+# Picture of the 1.2 layout
+eco12-picture: doc/images/routed_1_2.png
+doc/images/routed_1_2.png: $(R12_SPEF) flow/routed_picture.tcl
+	@mkdir -p $(LOGS)
+	PICTURE_DEF=$(R12_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(LOGS)/eco12_picture.log 2>&1
+
+# The 1.1 base: the views that make eco rebuilds must be release 1.1's, byte for byte (the GDS aside,
+# whose records carry the time of writing)
+BASE_SUMS_1_1 := runs/r15_handoff.sha256
+base-check-1.1:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.1
+	@cd $(BUILD)/handoff_1.1 && sha256sum --strict -c $(CURDIR)/$(BASE_SUMS_1_1)
+
+# The bad case's list has one wrong checksum, which the check must find.
+base-check-1.1-bad:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.1 > /dev/null
+	@mkdir -p $(LOGS)
+	@sed '1s/^./0/' $(BASE_SUMS_1_1) > $(LOGS)/base_check_1_1_bad.sha256
+	@if (cd $(BUILD)/handoff_1.1 && sha256sum --strict -c $(CURDIR)/$(LOGS)/base_check_1_1_bad.sha256) \
+	        > $(LOGS)/base_check_1_1_bad.log 2>&1; then \
+	    echo "base check passed the bad case"; exit 1; \
+	fi
+	@grep -F "FAILED" $(LOGS)/base_check_1_1_bad.log
+
+# Sign-off of the earlier releases on their own
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0: signoff-full
+
+signoff-1.1: $(ECO_GDS)
+	signoff run signoff/himalia_scl_eco.toml --out $(BUILD)/signoff_eco

@@ -1,6 +1,7 @@
 # Release 1.2: connect the spare cells of the 1.1 block as the plan of eco/release_1_2/difference.py says
-# Environment: as every stage, and BASE_DB (the 1.1 database), PLAN_TCL (the plan) and ROUTE_NETS
-# (the nets whose connections change, whose wires are taken off here and routed by held_route.tcl).
+# Environment: as every stage, and BASE_DB (the 1.1 database), PLAN_TCL (the plan), ROUTE_NETS (the
+# nets whose connections change, whose wires are taken off here) and ROUTE_LIST (those of them that
+# held_route.tcl routes again).
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 source $::env(PLAN_TCL)
@@ -31,6 +32,13 @@ proc connect {inst pin net} {
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $net
 }
+
+# Pins of every net before the change
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set pins_before {}
+foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
 
 # Cells before the change
 set cells_before {}
@@ -79,6 +87,8 @@ foreach item $::rewire(pins) {
 set channel [open $::env(ROUTE_NETS) r]
 set route_names [lmap line [split [read $channel] \n] { expr {[string trim $line] eq "" ? [continue] : [string trim $line]} }]
 close $channel
+# A tie net whose loads all moved keeps its driver, unrouted, and is not routed again.
+set routed_names {}
 foreach name $route_names {
     set net [find_net $name]
     set drivers 0
@@ -86,10 +96,25 @@ foreach name $route_names {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr inputs }
     }
-    if {$drivers != 1 || $inputs == 0} { fail "$name has $drivers drivers and $inputs loads after the change" }
+    # A net that only gains a pin keeps its wiring, which the router extends. Any other keeps none.
+    set before [expr {[dict exists $pins_before [$net getName]] ? [dict get $pins_before [$net getName]] : {}}]
+    set kept 1
+    foreach pin $before {
+        if {$pin ni [net_pins $net]} { set kept 0 }
+    }
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set keep_wires [expr {[info exists ::env(KEEP_WIRES)] && $::env(KEEP_WIRES)}]
+    if {$wire ne "NULL" && !($kept && $keep_wires)} { odb::dbWire_destroy $wire }
+    if {$drivers == 1 && $inputs == 0 && [string match spare_*_low $name]} {
+        puts "rewire: $name is left without a load"
+        continue
+    }
+    if {$drivers != 1 || $inputs == 0} { fail "$name has $drivers drivers and $inputs loads after the change" }
+    lappend routed_names $name
 }
+set channel [open $::env(ROUTE_LIST) w]
+puts $channel [join $routed_names \n]
+close $channel
 
 # No cell is added, removed, moved or resized.
 set count 0
@@ -106,4 +131,4 @@ if {$count != [dict size $cells_before]} { fail "cells removed: [expr {[dict siz
 file mkdir [file dirname $::env(PATCHED_DEF)]
 write_def $::env(PATCHED_DEF)
 puts "rewire: [llength $::rewire(cells)] spare cells connected, [llength $::rewire(pins)] register pins moved,\
-    [llength $route_names] nets to route, $count cells unchanged"
+    [llength $routed_names] nets to route, $count cells unchanged"

@@ -8,7 +8,9 @@ design plan. These notes list what the chip must provide and what it gets.
 
 Release 1.1 is the 1.0 block with an ECO: the ``LAST_TOTALS`` register, a
 fix of ``ahb_hrdata`` on a transfer that a core reset ends, and 50 clusters
-of spare cells (see Release 1.1 below). Its die, pins, pin order and every
+of spare cells (see Release 1.1 below). Release 1.2 is the 1.1 block with a
+metal-only ECO on those spares: the revision in ``ID`` and
+``STATUS.valley_busy`` (see Release 1.2). Its die, pins, pin order and every
 1.0 cell are those of 1.0. Figures measured on the 1.0 layout are marked
 "r12 layout" and still hold for 1.1 except where Release 1.1 gives a new
 one. Sign-off figures name their run.
@@ -846,6 +848,64 @@ tie cells are (um):
      - 682.4
      - 1029.5
      -
+
+Release 1.2
+-----------
+
+Nothing changes at the ports. ``ID`` reads 0x53434C12, and ``STATUS`` bit 2
+is ``valley_busy`` (Himalia-SCL interface, Revisions and Valley search
+status). Software that stops the valley search clears ``valley_enable`` and
+polls ``STATUS`` until the bit reads 0, after which the site table is final.
+Release 1.1 read 0x53434C01 like 1.0, and is told from it only by the OKAY of
+a ``LAST_TOTALS`` read.
+
+``make handoff`` builds the views of the 1.2 layout into ``build/handoff/``,
+``make handoff RELEASE=1.1`` those of 1.1 into ``build/handoff_1.1/`` and
+``RELEASE=1.0`` those of 1.0. The change is metal-only: every cell, fill and
+tap cell of 1.1 keeps its place and size, the clock tree and the scan chains
+are 1.1's, and only li1, mcon, met1 to met4 and their vias carry new wiring
+(the ``frozen`` check of ``signoff/himalia_scl_1_2.toml``). 37 nets changed
+their connections. Every other net of the 1.1 DEF is kept byte for byte.
+
+Spare cells used by 1.2
+^^^^^^^^^^^^^^^^^^^^^^^
+
+18 spare cells and the high outputs of two tie cells carry the change. The
+other 432 spare cells keep their inputs tied low and their dont_touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cluster
+     - used in 1.2
+     - left
+   * - 20
+     - ``mux2_2``
+     - two ``inv_2``, ``buf_4``, ``nand2_2``, ``nor2_2``, ``a21oi_2``,
+       ``o21ai_2``
+   * - 26
+     - ``buf_4``
+     - two ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``,
+       ``mux2_2``
+   * - 27
+     - two ``inv_2``, ``buf_4``, ``nand2_2``, ``mux2_2``, tie high output
+     - ``nor2_2``, ``a21oi_2``, ``o21ai_2``
+   * - 28
+     - two ``inv_2``, ``buf_4``, ``nand2_2``, ``nor2_2``, ``a21oi_2``,
+       ``o21ai_2``, ``mux2_2``, tie high output
+     - none (the tie's low output is left without a load)
+   * - 29
+     - ``buf_4``, ``mux2_2``
+     - two ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``
+   * - 46
+     - ``buf_4``
+     - two ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``,
+       ``mux2_2``
+
+Cluster 28, beside the register unit's read decode, is now empty, so a later
+change of the read data will find its nearest spares 250 um away (clusters
+20, 27 and 29).
 
 Open items
 ----------

@@ -481,7 +481,7 @@ diff -ruN base/tb/bench_tests.svh new/tb/bench_tests.svh
          address = 16'h4000 + 16'(4 * site);
          ahb_read_value(address, rdata);
          if (rdata != peaks_loaded[site] && rdata != peaks_searched[site])
-@@ -1431,6 +1604,252 @@
+@@ -1431,6 +1604,261 @@
      read_site_table();
    endtask
  
@@ -489,15 +489,16 @@ diff -ruN base/tb/bench_tests.svh new/tb/bench_tests.svh
 +
 +  // Each step clears valley_enable a number of hclk cycles after a read has shown the search's
 +  // write of a reference site, so the clears fall at every point of the next site's visit. The
-+  // delays run over a whole visit, then again, at the two other phases, over its second half,
-+  // where the valley is found and written. The CLEAR_SITES sites after the reference are read
-+  // once valley_busy is 0, and again after CLEAR_GAP_CYCLES with an image and histogram reads
-+  // going on.
++  // delays run over a whole visit, then again, at the two other phases and with an image
++  // updating the histograms, over its second half, where the valley is found and written. The
++  // CLEAR_SITES sites after the reference are read once valley_busy is 0, and again after
++  // CLEAR_GAP_CYCLES with an image and histogram reads going on.
 +  localparam int CLEAR_SWEEP_STEPS = 60;
 +  localparam int CLEAR_VISIT_STEPS = 44;
 +  localparam int CLEAR_LATE_FIRST  = 14;
 +  localparam int CLEAR_SITES       = 4;
 +  localparam int CLEAR_GAP_CYCLES  = 2500;
++  localparam int CLEAR_IMAGE_BEAT  = 400;
 +
 +  int          clear_outcomes [CLEAR_SITES];
 +
@@ -614,6 +615,7 @@ diff -ruN base/tb/bench_tests.svh new/tb/bench_tests.svh
 +    int start_site;
 +    int moved;
 +    int delay;
++    int image;
 +    int s;
 +    peaks_counts();
 +    for (int i = 0; i < CLEAR_SITES; i++)
@@ -643,6 +645,13 @@ diff -ruN base/tb/bench_tests.svh new/tb/bench_tests.svh
 +          if (model.site_word[site] != peaks_loaded[site])
 +            ahb_write_model(16'h4000 + 16'(4 * site), peaks_loaded[site]);
 +        start_site = reference;
++      end
++      // Images of segment 5 score every site in bin 5, far from either threshold, so the flags do
++      // not depend on which one a decision reads.
++      if (step >= CLEAR_VISIT_STEPS) begin
++        image = cam_images_started;
++        stream_segment(5, 0);
++        wait_image_beat(image, CLEAR_IMAGE_BEAT);
 +      end
 +      search_past(reference, (step < CLEAR_VISIT_STEPS) ? 0 : 1 + step % 2);
 +      repeat (delay)

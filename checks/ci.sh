@@ -51,11 +51,12 @@ step eco_vectors bash -c 'rm -rf build/ci/eco_cases && (cd build/eco/src && pyth
 signoff_step eco_function signoff/himalia_scl_eco.toml --only lock,design,bench,coverage --out build/signoff_eco_ci
 step eco_xcheck make eco-xcheck
 
-# Release 1.2: the patched copy of the sources, its model, vectors and reset check, and the proof
-# that LAST_TOTALS takes every image whatever IMAGE_COUNT holds
+# Release 1.2: the patched copy of the sources, its model, vectors, bench and reset check, and the
+# proof that LAST_TOTALS takes every image whatever IMAGE_COUNT holds
 step eco12_src make eco12-src
 step eco12_model bash -c 'cd build/eco12/src && python3 model/test_model.py'
 step eco12_vectors bash -c 'rm -rf build/ci/eco12_cases && (cd build/eco12/src && python3 model/gen_cases.py --out ../../ci/eco12_cases > /dev/null) && ls build/ci/eco12_cases | grep -q . && for case in build/ci/eco12_cases/*; do diff -r "$case" "build/eco12/src/tests/cases/${case##*/}" || exit 1; done'
+signoff_step eco12_function signoff/himalia_scl_1_2.toml --only lock,design,bench,coverage --out build/signoff_eco12_ci
 step eco12_xcheck make eco12-xcheck
 step last_totals_proof make last-totals-proof last-totals-proof-bad
 

@@ -280,9 +280,8 @@ revision and the search status as a metal-only ECO on the 1.1 block. The last co
      - The 1.2 patches stand in ``eco/release_1_2/`` with their own make
        include, which patches a copy of the 1.1 patched sources. The 1.1
        stage and its patches are unchanged.
-     - ``make eco`` keeps its 1.1 patch unchanged (its stamps did not move
-       in r16); the check of the 1.1 views against r15's checksums has not
-       run yet
+     - ``make base-check-1.1``: the 1.1 views that ``make eco`` rebuilds
+       equal r15's checksums (in ``make signoff``)
    * - MR2
      - ``valley_busy`` is taken as ``state != IDLE``. With the search
        enabled the state passes through IDLE for one cycle between two
@@ -292,7 +291,7 @@ revision and the search status as a metal-only ECO on the 1.1 block. The last co
        or not idle, one cycle late), which reads 1 throughout an enabled
        search. The specification gives the window after a clear.
      - ``+test=valley``, reads of ``STATUS`` throughout searches against the
-       model
+       model; a copy with the bit taken from the state fails it
    * - MR3
      - A bench check that an AHB write of the site table stands after the
        clear passes with the bit stuck at 0, because that write stands
@@ -302,7 +301,10 @@ revision and the search status as a metal-only ECO on the 1.1 block. The last co
        returns 0. The bench clears ``valley_enable`` across the end of the
        valley find and the write, polls to 0, and reads the site under way
        twice over a long gap.
-     - ``+test=valley``, the clear sweep
+     - ``+test=valley``, the clear sweep, which fails on a copy whose bit
+       drops before a late write lands; a bit stuck at 0 passes it, since
+       the write lands before the first poll, and fails the "1 while
+       enabled" check instead
    * - MR4
      - ``LAST_TOTALS`` with ``IMAGE_COUNT`` saturated needs 65,535 images,
        over a second of simulated time, far beyond a bench run.
@@ -320,7 +322,6 @@ revision and the search status as a metal-only ECO on the 1.1 block. The last co
      - The changed and tie nets are routed in a scratch session from the
        DEF with every other net held as special wiring, and only their
        wiring is spliced into the rewired DEF.
-     - ``eco/release_1_2/held_route.tcl`` and ``splice.py`` (r16: every
-       other net byte-identical); ``[frozen]`` with ``base_layers`` and
-       ``clock_tree`` has not run, since the 1.2 layout still breaks the
-       slew limit
+     - ``[frozen]`` with ``base_layers`` and ``clock_tree`` and the
+       nets-rerouted goal (37) in r17, and the clock-tree check on the 1.2
+       layout (skew 0.583 ns at ss, 1.1 had 0.584 ns)

@@ -179,3 +179,13 @@ where the sign-off column names a run.
      - 0
      - 14 spare cells used, 34 nets rerouted
      - r16_metal_eco.rst
+   * - r17
+     - 23cb903
+     - 1.2 closing run, --record; SIGNOFF OPEN on mutants
+     - +0.539
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 46.4% of 6.26 mm2, 38,938 cells, 0 added
+     - r17_closing.rst

@@ -98,13 +98,16 @@ on met2 to met4 (these copies overlap other held shapes, and the router's
 78 faults between held shapes are counted apart and ignored); three places
 where a routed pin lies inside a clock rule's spacing are reported.
 
-What is open
-------------
+What followed
+-------------
 
-* The slew misses. The next attempt should choose taps by their drive and
-  load (from the 1.1 timing), build a shared sub-term for both selects, and
-  give a select net that spans the SRAM row two buffers. If the spares near
-  the register unit still cannot carry the change, the 1.2 change needs
-  another spare cluster there, which is a base-layer change.
-* Sign-off of 1.2 has not run on a layout, and there is no 1.2 GDS, hand-off
-  view or release.
+The next version of the stage (commit 0ee8286, recorded in
+``runs/r17_closing.rst``) holds every net to a drive budget taken from the
+Liberty tables and the 1.1 extraction, places the muxes together near their
+select terms, lets the smaller select term's nodes serve the larger one, and
+repeats a net with a spare buffer or an inverter pair beside its driver or
+on the way to far loads. A 1.1 net that only gains a pin now keeps its
+wiring, which the router extends. In a trial of the budgeted plan that still
+rerouted taps whole among held wires, one tap (``net47030``) came out at 538
+um instead of about 100, which put its buf_2 at 1.05 ns. With these changes the stage ends with no slew,
+capacitance, routing or antenna fault.

@@ -14,6 +14,21 @@ himalia_scl,setup_slack_ns,0.615031
 himalia_scl,synth_cells,30761
 himalia_scl,timed_endpoints,55514
 himalia_scl,wire_length_um,2.92623e+06
+himalia_scl_1_2,bench_cam_stall_cycles,0
+himalia_scl_1_2,bench_flag_latency_cycles,23
+himalia_scl_1_2,cell_area_um2,572090
+himalia_scl_1_2,core_area_um2,6.25714e+06
+himalia_scl_1_2,die_area_um2,6.36558e+06
+himalia_scl_1_2,excepted_endpoints,362
+himalia_scl_1_2,exceptions,16
+himalia_scl_1_2,hold_slack_ns,0.050641
+himalia_scl_1_2,max_delays_ns,12
+himalia_scl_1_2,period_ns,12
+himalia_scl_1_2,power_mw,124.358
+himalia_scl_1_2,setup_slack_ns,0.539341
+himalia_scl_1_2,synth_cells,31191
+himalia_scl_1_2,timed_endpoints,55710
+himalia_scl_1_2,wire_length_um,3.04572e+06
 himalia_scl_eco,bench_cam_stall_cycles,0
 himalia_scl_eco,bench_flag_latency_cycles,23
 himalia_scl_eco,cell_area_um2,572090

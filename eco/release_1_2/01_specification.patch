@@ -1,6 +1,15 @@
 diff -ruN -x __pycache__ base/doc/interface.rst new/doc/interface.rst
 --- base/doc/interface.rst
 +++ new/doc/interface.rst
+@@ -316,7 +316,7 @@
+      - region
+      - access
+      - contents
+-   * - 0x0000 to 0x0033
++   * - 0x0000 to 0x0037
+      - registers
+      - see below
+      - 
 @@ -375,8 +375,9 @@
     * - 0x00
       - ``ID``

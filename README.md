@@ -1,9 +1,9 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. **Release 1.1 (commit 547dfc1) is not signed off**: in its release run
-r15 every check of its sign-off configuration passed except the mutant
-check, 25 of 30 mutants caught where 26 are needed. The check's proof of one
+array controller. **Release 1.2 is not signed off**: in its closing run r17
+every check of its sign-off configuration passed except the mutant check,
+25 of 30 mutants caught where 26 are needed. The check's proof of one
 survivor runs out of a fixed CPU limit in most runs, and the project's own
 proof (`make mutant-proof`) shows that this mutant changes no output (see
 Status).
@@ -18,21 +18,63 @@ reached over AHB-Lite. The block is one flat level, `himalia_scl`, on sky130hd
 with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
 (`NUM_LANES` = 4).
 
-<img src="doc/images/routed_1_1.png" width="480" alt="routed block, release 1.1">
+<img src="doc/images/routed_1_2.png" width="480" alt="routed block, release 1.2">
 
-## Release 1.2: in progress
+## Release 1.2: targets and results
 
 Release 1.2 puts the revision into `ID` (0x53434C12) and adds
-`STATUS.valley_busy`, as a metal-only ECO on the 1.1 database. It is **not
-cut**: the specification, RTL, model and bench patches are in
-`eco/release_1_2/`, and `make eco12` rewires the 1.1 spare cells and routes
-only the changed nets, with every other net of the 1.1 DEF kept byte for
-byte. Its last step stops because 31 pins break the 1.0 ns slew limit at ss
-(worst 1.80 ns), while setup (+0.370 ns) and hold (+0.053 ns) are met and
-sign-off's equivalence check of the rewired layout against the 1.2 netlist
-passes (`runs/r16_metal_eco.rst`, on top of commit 3e234ac). The formal check that
-`LAST_TOTALS` takes every image at any `IMAGE_COUNT` passes in CI (`make
-last-totals-proof`). Release 1.1 below stays the current hand-off.
+`STATUS.valley_busy`, as a metal-only ECO on the spare cells of the 1.1
+database (see What changed since 1.1). Sign-off figures are those of the
+closing run r17 of `signoff/himalia_scl_1_2.toml` (`runs/r17_closing.rst`),
+and the project's checks ran on the same layout. The 1.1 column is run r14.
+
+| target | limit | 1.1 (r14) | 1.2 (r17) | source |
+|---|---|---|---|---|
+| clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns, setup slack >= 0 | +0.540 ns | +0.539 ns (`u_regs.hist_base[1]` to `u_histogram.score_excess[0][20]`) | sign-off |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.051 ns | +0.051 ns (`cam_data[43]` to `u_cam_in.beat_data[43]`) | sign-off |
+| clk_cam, hclk and port budgets | as the specification's limits | met | met (slack, sdc, constrained, clocks pass) | sign-off |
+| clk_core insertion delay and skew, every corner and mode | 3.5 ns, 0.6 ns | 2.68 to 3.26 ns, skew 0.584 ns | 2.68 to 3.26 ns, skew 0.583 ns at ss, 8,950 sinks | project clock-tree check |
+| slew at every SRAM input pin, ss | 0.30 ns (clock pins 0.25 ns) | 0.183, 0.169, 0.213 ns | 0.183, 0.169, 0.213 ns | project SRAM pin check |
+| scan shift through the 1.1 chains | chains intact | 9,711 flops | 9,711 flops, 9,777 bits, 0 wrong | project scan check |
+| metal-only: no cell added, removed, moved or resized; base layers, clock tree, pins, outline, via4 and met5 kept | 0 changes | | 0, 0, 0, 0; frozen passes | sign-off frozen and goals |
+| nets rerouted | at most 37, the changed and tie nets | | 37 | sign-off goals |
+| spare cells used | from the 1.1 clusters | | 18 of 450, and two tie cells' high outputs | ECO stage |
+| slew, capacitance and fanout at every corner | 1.0 ns, Liberty, 4 | met | met | sign-off |
+| outline and utilization | die at most 6,366,600 um2 | 6,365,576 um2, 46.4% | 6,365,576 um2, 46.4% | sign-off |
+| static IR per rail | 3% | 0.36% | 0.34% VDD, 0.36% VSS | sign-off |
+| last site row's flags after the last beat | 40 clk_core cycles | 23 | 23 | bench `+test=workload` |
+| camera stalls | 0 | 0 | 0 | bench |
+| `ID`, `STATUS.valley_busy`, `IMAGE_COUNT` written at the totals' edge | as specified | | met in every run | bench |
+| `LAST_TOTALS` with `IMAGE_COUNT` saturated | updates | | proved | `make last-totals-proof` |
+| planned size | about 38,000 placed cells | 38,938 | 38,938 | sign-off |
+| coverage | 90% of lines and branches | 99.5%, 99.3% | 99.5%, 99.5% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 15 of 20 | 25 of 30 (**open**, 'tool:' row), 15 of 20 | sign-off |
+| DRC, LVS, antennas | clean | clean | 0 DRC markers, LVS and antennas clean | sign-off |
+
+Power on the workload at the typical corner is 124.4 mW.
+
+## What changed since 1.1
+
+* `ID` reads 0x53434C12 (bits 7:4 major, 3:0 minor revision); 1.0 and 1.1
+  read 0x53434C01. `STATUS` bit 2 is `valley_busy`, the valley search's
+  clock-gate enable register: 1 while `CTRL.valley_enable` is set and
+  until the search has stopped after a clear, then 0, after which the site
+  table is final. The specification also states that `LAST_TOTALS` takes
+  every completed image whatever `IMAGE_COUNT` holds, and what a write of
+  `IMAGE_COUNT` on the image's count edge does (Himalia-SCL interface,
+  Revisions, Valley search status, Image totals).
+* The patches are in `eco/release_1_2/` (specification, model and vectors,
+  RTL, bench), outside the 1.1 stage's pattern; `make eco12` applies them
+  to a copy of the 1.1 sources, resynthesizes it, and on the 1.1 database
+  rewires 18 spare cells, routes only the 37 changed nets with every other
+  net held, and splices their wiring into the DEF (`doc/plan.rst`, Release
+  1.2). `make eco` still builds 1.1, whose views equal r15's
+  (`make base-check-1.1`).
+* `make last-totals-proof` proves with SymbiYosys that `LAST_TOTALS` updates
+  at a saturated `IMAGE_COUNT`, and fails on a copy that gates the update
+  with the count.
+* `make handoff` now builds the 1.2 views; `RELEASE=1.1` and `RELEASE=1.0`
+  build the earlier ones.
 
 ## Release 1.1: targets and results
 
@@ -101,19 +143,23 @@ outline are 1.0's (`[frozen]` in `signoff/himalia_scl_eco.toml`).
 Closed:
 
 * the specification (`doc/interface.rst`), the plan with its budgets,
-  floorplan and the 1.1 ECO (`doc/plan.rst`), the review table with the 1.1
-  rows E1 to E5 (`doc/design_review.rst`);
+  floorplan and the 1.1 and 1.2 ECOs (`doc/plan.rst`), the review table with
+  the 1.1 rows E1 to E5 and the 1.2 rows MR1 to MR5
+  (`doc/design_review.rst`);
 * the reference model and its vectors, the RTL at full size with four lanes,
-  and the testbench, for 1.0 and as patched for 1.1: all twelve runs pass
-  with every output checked on every edge;
-* the flow from RTL to GDS for 1.0, and the 1.1 ECO stage on its database:
-  timing, clocks, electrical rules, antennas, DRC, LVS, power grid and IR
-  pass in sign-off, and so do equivalence, the register check, crossings,
-  gate-level simulation and the frozen check;
-* the project's scan shift, four-state reset, clock-tree, SRAM pin slew,
-  floorplan, correlation and 1.0 base checks, each with a bad case that must
-  fail, and the own proof of the weight-store mutant (`make mutant-proof`);
-* the hand-off views of 1.1 and their check, the integration notes
+  and the testbench, for 1.0 and as patched for 1.1 and 1.2: all twelve runs
+  pass with every output checked on every edge;
+* the flow from RTL to GDS for 1.0, the 1.1 ECO stage on its database and
+  the 1.2 metal-only stage on 1.1's: timing, clocks, electrical rules,
+  antennas, DRC, LVS, power grid and IR pass in sign-off, and so do
+  equivalence, the register check, crossings, gate-level simulation, the
+  frozen check and the ECO goals;
+* the project's scan shift, four-state reset, clock-tree and SRAM pin slew
+  checks on the 1.2 layout, the 1.0 floorplan and correlation checks, the
+  1.0 and 1.1 base checks, each with a bad case that must fail, the own
+  proof of the weight-store mutant (`make mutant-proof`) and the proof of
+  `LAST_TOTALS` at a saturated count (`make last-totals-proof`);
+* the hand-off views and their check, the integration notes
   (`doc/integration.rst`) and the correlation and stage-margin record for the
   next block (`doc/correlation.rst`).
 
@@ -131,15 +177,18 @@ Open (it stands in `signoff/pending` with its figure):
   on the then unused pending row. The other four survivors change nothing
   that the ports show within the specification (`runs/r08_signoff.rst`,
   `runs/r12_signoff.rst`); four different attempts did not catch them. The
-  patched RTL moved the draw by one mutant, which fell in the new code and
-  was caught (`runs/r14_eco.rst`).
+  1.1 RTL moved the draw by one mutant, which fell in the new code and was
+  caught (`runs/r14_eco.rst`); the 1.2 RTL did not move it
+  (`runs/r17_closing.rst`).
 * The register check leaves 14 compare points to random simulation, among
   them outputs of the new popcount (`u_regs.count_erasure[1]` to `[3]`).
-* **release 1.2** (`eco12_layout` in `signoff/pending`): the metal-only ECO
-  stage breaks the slew limit on 31 pins (worst 1.80 ns against 1.0 ns), so
-  there is no 1.2 layout, sign-off run, hand-off or release yet. Its
-  `[frozen]` table and goals, the checks of the 1.2 layout and the 1.1 base
-  check are not written yet (`runs/r16_metal_eco.rst`).
+* The 1.2 bench cannot tell a `valley_busy` stuck at 0 by its two reads of
+  the site table after a clear, since the search's write lands before the
+  first poll returns (the "1 while enabled" check catches that copy); its
+  clear sweep never hits the one-cycle NEXT state; and the 5,000-cycle bound
+  after a clear was checked under light load only (`runs/r17_closing.rst`).
+* Cluster 28, the spares beside the register unit, is used up by 1.2
+  (`doc/integration.rst`).
 
 ## Release 1.0
 
@@ -153,11 +202,12 @@ the GDS aside). Its sign-off configuration is `signoff/himalia_scl.toml`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, the own mutant proof, sign-off's early run, and for 1.1 the patched copy's model, vectors, sign-off function checks and reset check |
+| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, the own mutant proof, sign-off's early run, for 1.1 and 1.2 the patched copy's model, vectors, sign-off function checks and reset check, and the `LAST_TOTALS` proof |
 | `make place`, `make final` | the 1.0 flow: synthesis, floorplan, scan, power grid and placement, then clock tree, repair, routing, fill, extraction, the timing ECO stage and the GDS (outputs in `build/flow/`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on the 1.0 database, and the GDS (outputs in `build/eco/`) |
-| `make handoff` | the 1.1 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.0` builds 1.0's in `build/handoff_1.0/` |
-| `make signoff` | both releases: each flow, each full sign-off run and the project's own checks (scan shift, four-state reset, clock tree, SRAM pin slew, floorplan, correlation, own mutant proof, 1.0 base views, hand-off views) |
+| `make eco12` | release 1.2: the 1.2 copy, its synthesis, the plan, the spare rewiring, the routing of the changed nets with the rest held, the splice, extraction and checks, and the GDS (outputs in `build/eco12/`) |
+| `make handoff` | the 1.2 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.1` and `RELEASE=1.0` build the earlier views in `build/handoff_1.1/` and `build/handoff_1.0/` |
+| `make signoff` | all three releases: each flow, the 1.2 sign-off run and the project's own checks (scan shift, four-state reset, clock tree and SRAM pin slew on the 1.2 layout, the `LAST_TOTALS` and mutant proofs, hand-off views, the 1.0 floorplan and correlation checks, and the 1.0 and 1.1 base views); `make signoff-1.0` and `make signoff-1.1` run the earlier configurations |
 
 `build/` is scratch space and may be a link to a folder outside the checkout.
 Every stage is redone when the content of its inputs changes.

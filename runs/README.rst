@@ -189,3 +189,13 @@ where the sign-off column names a run.
      - 0
      - 46.4% of 6.26 mm2, 38,938 cells, 0 added
      - r17_closing.rst
+   * - r18
+     - eb6021d
+     - release 1.2: make signoff OPEN, --release FAIL on mutants alone
+     - +0.539
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 46.4% of 6.26 mm2, 38,938 cells
+     - r18_release.rst

@@ -1,12 +1,12 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. **Release 1.2 is not signed off**: in its closing run r17
-every check of its sign-off configuration passed except the mutant check,
-25 of 30 mutants caught where 26 are needed. The check's proof of one
-survivor runs out of a fixed CPU limit in most runs, and the project's own
-proof (`make mutant-proof`) shows that this mutant changes no output (see
-Status).
+array controller. **Release 1.2 (commit eb6021d) is not signed off**: in its
+release run r18 every check of its sign-off configuration passed except the
+mutant check, 25 of 30 mutants caught where 26 are needed. The check's proof
+of one survivor runs out of a fixed CPU limit in most runs, and the
+project's own proof (`make mutant-proof`) shows that this mutant changes no
+output (see Status).
 
 The block takes camera images of a 16 x 16 atom array over a 64-bit stream,
 scores every site with its own 5 x 5 point-spread weights, corrects each score
@@ -22,11 +22,18 @@ with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
 
 ## Release 1.2: targets and results
 
-Release 1.2 puts the revision into `ID` (0x53434C12) and adds
-`STATUS.valley_busy`, as a metal-only ECO on the spare cells of the 1.1
-database (see What changed since 1.1). Sign-off figures are those of the
-closing run r17 of `signoff/himalia_scl_1_2.toml` (`runs/r17_closing.rst`),
-and the project's checks ran on the same layout. The 1.1 column is run r14.
+Release 1.2 is commit eb6021d. It puts the revision into `ID` (0x53434C12)
+and adds `STATUS.valley_busy`, as a metal-only ECO on the spare cells of the
+1.1 database (see What changed since 1.1). From a clean checkout of that
+commit beside the lock folder, with an empty build folder, `make signoff`
+passed every project check and ended SIGNOFF OPEN for
+`signoff/himalia_scl_1_2.toml` with only the mutant row open, and `signoff
+run signoff/himalia_scl_1_2.toml --release` on its results ended SIGNOFF
+FAIL with 30 checks passing, lock, frozen, goals and record among them, and
+the mutant check failing, since a release run takes no pending row
+(`runs/r18_release.rst`). Its layout is byte-identical to that of the
+closing run r17 (`runs/r17_closing.rst`), and the figures below are those of
+both runs. The 1.1 column is run r14.
 
 | target | limit | 1.1 (r14) | 1.2 (r17) | source |
 |---|---|---|---|---|

@@ -5,7 +5,8 @@ For each listed register pin we compute, as truth tables over the registers, por
 that feed it, where the 1.2 function differs from the 1.1 one. The new pin function is then a mux
 that takes a constant or an existing signal where a select term holds, and the old net elsewhere.
 The select term is built from nets that the 1.1 block already has, with as few spare gates as the
-search finds, and every gate is a spare cell of the 1.1 clusters, taken nearest to its pins.
+search finds. Every gate is a spare cell of the 1.1 clusters, and every net is held to what its
+driver can carry within the slew limit, with spare buffers where it can't.
 """
 
 import argparse
@@ -30,16 +31,10 @@ BUDGET = 0.95
 WIRE_FF_PER_UM = 0.206
 DETOUR = 1.2
 MIN_HEADROOM = 8.0
-# A tapped 1.1 net is routed again as a whole among held wires, which can cost it detours that a
-# new branch alone would not, so it keeps a wider margin.
-TAP_SHARE = 1.0
 OVER_BUDGET = 1e9
 MUX_CHOICES = 4
 PAIR_PENALTY = 40000.0
-# A three-input cell standing in for a NAND or NOR counts as this much farther away (in DEF units).
-SUBSTITUTE_PENALTY = 0.0
 TAP_WEIGHT = 4
-TAP_REACH = 120.0
 SPARE_RE = re.compile(r"^spare_(\d+)_(\w+?)_(\d+)$")
 TIE_RE = re.compile(r"^spare_(\d+)_tie$")
 
@@ -658,7 +653,7 @@ def main():
                     points.append(places[instance])
                 if direction == "input":
                     load += pin_cap(other_master, pin)
-            tap_state[net] = {"budget": budget(master) * TAP_SHARE, "load": load, "points": points, "master": master}
+            tap_state[net] = {"budget": budget(master), "load": load, "points": points, "master": master}
         return tap_state[net]
 
     def tap_cost(net, point, master, pin):
@@ -829,8 +824,8 @@ def main():
         assignment = {}
         added = defaultdict(float)
 
-        def option(gate, kind, pins, name, cluster, point, rank):
-            cost = math.dist(point, location[id(gate)]) + rank * SUBSTITUTE_PENALTY
+        def option(gate, kind, pins, name, cluster, point):
+            cost = math.dist(point, location[id(gate)])
             extra = defaultdict(float)
             for index, net in enumerate(gate["inputs"]):
                 if isinstance(net, str) and producer(net) is None:
@@ -851,7 +846,7 @@ def main():
                 for spare in sorted(spares[kind], key=lambda spare: math.dist(spare[2], anchor))[:MUX_CHOICES]:
                     if spare not in near:
                         near.append(spare)
-            candidates.append([(spare,) + option(gate, kind, pins, *spare, 0) for spare in near])
+            candidates.append([(spare,) + option(gate, kind, pins, *spare) for spare in near])
         best_set = None
         for combination in itertools.product(*candidates):
             names = [spare[0] for spare, _, _ in combination]
@@ -874,11 +869,11 @@ def main():
         order = [gate for gate in gates if gate["kind"] != "mux"]
         for gate in order:
             best = None
-            for rank, (kind, pins) in enumerate(choices[gate["kind"]]):
+            for kind, pins in choices[gate["kind"]]:
                 for name, cluster, point in spares[kind]:
                     if name in used:
                         continue
-                    cost, extra = option(gate, kind, pins, name, cluster, point, rank)
+                    cost, extra = option(gate, kind, pins, name, cluster, point)
                     for net, value in extra.items():
                         state = tap(net)
                         if state["load"] + added[net] + value > state["budget"]:

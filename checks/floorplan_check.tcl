@@ -1,12 +1,19 @@
 # Floorplan and scan check of a DEF against the flow's settings
 #   openroad -no_splash -exit checks/floorplan_check.tcl
 # Environment: CHECK_DEF, CHECK_STAGE (floorplan: the DEF after scan replacement; placed: a placed and
-# stitched DEF), SETUP_DIR, PDK_ROOT, and optionally CHECK_MUTATE, a script run on the design before the
+# stitched DEF), SETUP_DIR, PDK_ROOT, and optionally CHECK_SETTINGS and CHECK_MUTATE, a script run on the design before the
 # checks (tests/cases/floorplan_bad). Every finding is printed; any finding or error exits with 1.
 
 set here [file dirname [file normalize [info script]]]
 set settings [file join [file dirname $here] flow settings]
 foreach name {floorplan scan place} { source [file join $settings $name.tcl] }
+# A derivative's settings folder (CHECK_SETTINGS, such as flow/compact/settings) is read after the
+# flow's, as its stages read it; its fitted wire values are not settings of the floorplan.
+if {[info exists env(CHECK_SETTINGS)] && $env(CHECK_SETTINGS) ne ""} {
+    foreach file [lsort [glob -directory $env(CHECK_SETTINGS) *.tcl]] {
+        if {[file tail $file] ne "rc_fitted.tcl"} { source $file }
+    }
+}
 
 set findings 0
 proc finding {text} {

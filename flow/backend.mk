@@ -192,6 +192,8 @@ SLOW_SPEF := $(FINAL_DIR)/$(DESIGN_TOP).ss.spef
 RC_FIT_DIR := $(FLOW_DIR)/rc_fit
 CORRELATION_DIR := $(FLOW_DIR)/correlation
 STAGE_MARGINS := flow/settings/stage_margins.tcl
+# The fit's output; a derivative writes its own file (flow/compact/compact.mk).
+RC_FIT_OUT ?= $(RC_FITTED)
 
 .PHONY: rc-fit correlation correlation-bad
 
@@ -199,7 +201,7 @@ rc-fit: $(call stage_db,final)
 	@mkdir -p $(RC_FIT_DIR)
 	$(call run_stage,rc_sample,RC_SAMPLE_OUT=$(RC_FIT_DIR)/nets.tsv RC_SAMPLE_SPEF=$(SLOW_SPEF) \
 	    $(call layout,flow/rc_sample.tcl,$(LOGS)/rc_sample.log))
-	@python3 flow/fit_rc.py $(RC_FIT_DIR)/nets.tsv $(SLOW_SPEF) $(SETUP_DIR)/layer_rc.tcl $(RC_FITTED) \
+	@python3 flow/fit_rc.py $(RC_FIT_DIR)/nets.tsv $(SLOW_SPEF) $(SETUP_DIR)/layer_rc.tcl $(RC_FIT_OUT) \
 	    "$$(git describe --always --dirty 2>/dev/null || echo unknown)"
 
 # $(call correlate,DIR,MUTATION): the extracted and estimated tables of the routed block, each stage's

@@ -24,7 +24,7 @@ compact: $(R12_SRC)/design.json
 
 # The fit writes the derivative's own file, never the base's.
 compact-rc-fit: $(R12_SRC)/design.json
-	@$(compact_make) rc-fit RC_FITTED=$(COMPACT_FIT)
+	@$(compact_make) rc-fit RC_FIT_OUT=$(COMPACT_FIT)
 
 compact-%: $(R12_SRC)/design.json
 	@$(compact_make) $*

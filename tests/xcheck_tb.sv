@@ -98,6 +98,9 @@ module xcheck_tb;
   );
 
   // checks
+  // +scan_out_free leaves scan_out unjudged, for a netlist with its scan chains: there scan_out is the
+  // last flop of each chain, a datapath register without reset, where the RTL ties it low.
+  bit          scan_out_free = $test$plusargs("scan_out_free");
   bit          judging = 1'b0;
   int unsigned samples = 0;
   int unsigned unknown[string];
@@ -118,7 +121,8 @@ module xcheck_tb;
       sample("flag_valid", $isunknown(flag_valid), $sformatf("%b", flag_valid));
       sample("flag_row", $isunknown(flag_row), $sformatf("%b", flag_row));
       sample("flag_image", $isunknown(flag_image), $sformatf("%b", flag_image));
-      sample("scan_out", $isunknown(scan_out), $sformatf("%b", scan_out));
+      if (!scan_out_free)
+        sample("scan_out", $isunknown(scan_out), $sformatf("%b", scan_out));
       if (flag_valid === 1'b1)
         sample("flag_data", $isunknown(flag_data), $sformatf("%h", flag_data));
     end
@@ -145,6 +149,8 @@ module xcheck_tb;
     void'($value$plusargs("check_cycles=%d", check_cycles));
     $display("xcheck: rst_core_n %0d ns, rst_cam_n %0d ns, hresetn %0d ns, judged from %0d ns after the last release",
              core_reset_ns, cam_reset_ns, ahb_reset_ns, settle_ns);
+    if (scan_out_free)
+      $display("xcheck: scan_out not judged (+scan_out_free)");
 
     // The RTL's assertions see X until the reset synchronizers have filled, so they stay off until
     // every reset pin is released.

@@ -39,5 +39,49 @@ floorplan_check = CHECK_SETTINGS=flow/compact/settings CHECK_DEF=$(1) CHECK_STAG
 STAGE_MARGINS := $(firstword $(wildcard flow/compact/settings/stage_margins.tcl) $(STAGE_MARGINS))
 
 $(foreach stage,floorplan scan power gpl stitch place cts repair grt route extract final,\
-    $(eval INPUTS_$(stage) += $(COMPACT_FILES) flow/compact/compact.mk))
+    $(eval INPUTS_$(stage) += $(COMPACT_FILES)))
 endif
+
+ifeq ($(COMPACT),1)
+# The derivative's floorplan check must fail on its own bad case, at the floorplan (a netlist grown after
+# the outline was drawn) and on the placed design (a macro turned, a macro at the core edge, a pin on
+# the wrong edge, a chain cut), with each expected finding.
+FLOORPLAN_BAD_COMPACT := tests/cases/floorplan_bad_compact
+floorplan-check-bad-compact: $(call stage_db,scan) $(call stage_db,$(CHECKED_STAGE))
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=$(FLOORPLAN_BAD_COMPACT)/floorplan.tcl $(call floorplan_check,$(FLOW_DIR)/scan/$(DESIGN_TOP).def,floorplan) \
+	        > $(LOGS)/floorplan_check_bad_floorplan.log 2>&1; then \
+	    echo "floorplan check passed the bad floorplan"; exit 1; \
+	fi
+	@if CHECK_MUTATE=$(FLOORPLAN_BAD_COMPACT)/placed.tcl $(call floorplan_check,$(CHECKED_DEF),placed) \
+	        > $(LOGS)/floorplan_check_bad_placed.log 2>&1; then \
+	    echo "floorplan check passed the bad placed design"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if cat $(LOGS)/floorplan_check_bad_floorplan.log $(LOGS)/floorplan_check_bad_placed.log | grep -qF -- "$$expected"; then \
+	        echo "detected: $$expected"; else echo "missed: $$expected"; status=1; fi; \
+	done < $(FLOORPLAN_BAD_COMPACT)/expected.txt; exit $$status
+endif
+
+# Four-state reset check of the derivative's routed netlist, with the kit's cell models. scan_out is left
+# unjudged there (tests/xcheck_tb.sv, +scan_out_free); the bad case is the RTL check's (a core reset of
+# 40 ns), which must leave an output unknown.
+COMPACT_XCHECK_DIR := $(COMPACT_DIR)/xcheck
+compact_xcheck = RTL_FILES="$(CELL_REF)/verilog/primitives.v $(CELL_REF)/verilog/sky130_fd_sc_hd.v \
+    $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).v" tools/xcheck.sh $(1) +define+FUNCTIONAL "+define+UNIT_DELAY=\#1" \
+    -nospecify +scan_out_free
+
+.PHONY: compact-xcheck compact-xcheck-bad
+compact-xcheck: compact
+	@echo "[compact-xcheck] running"
+	@$(call compact_xcheck,$(COMPACT_XCHECK_DIR)/xcheck.log)
+
+compact-xcheck-bad: compact
+	@echo "[compact-xcheck-bad] running"
+	@if $(call compact_xcheck,$(COMPACT_XCHECK_DIR)/xcheck_bad.log) $$(grep -v '^#' tests/cases/xcheck_bad/plusargs.txt); then \
+	    echo "four-state check passed the bad case"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(COMPACT_XCHECK_DIR)/xcheck_bad.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/xcheck_bad/expected.txt; exit $$status

@@ -1,6 +1,6 @@
 #!/bin/bash
-# The three releases to GDS, the sign-off run of release 1.2 and the project's own checks; every step
-# runs, and the summary says which failed.
+# The four releases to GDS, the sign-off runs of release 1.2 and of the compact derivative (release 1.3)
+# and the project's own checks; every step runs, and the summary says which failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 failures=()
@@ -34,12 +34,18 @@ finish_signoff() {
 step flow make final
 step eco_flow make eco
 step eco12_flow make eco12
+# Release 1.3, the compact derivative: the 1.2 sources implemented again in a 3:2 outline at 60%
+step compact_flow make compact
 
 # The sign-off run only reads what the flows built, so it runs beside the checks. The 1.0 and 1.1
 # configurations stay runnable alone (make signoff-1.0, make signoff-1.1).
+# The two runs go side by side; each took under 15 GB of the machine's 47 GB.
 echo "== eco12_signoff: signoff run of the 1.2 configuration, in the background"
 signoff run signoff/himalia_scl_1_2.toml --out build/signoff_eco12 > build/signoff_logs/eco12_signoff.log 2>&1 &
 runs=$!
+echo "== compact_signoff: signoff run of the compact derivative's configuration, in the background"
+signoff run signoff/himalia_scl_compact.toml --out build/signoff_compact > build/signoff_logs/compact_signoff.log 2>&1 &
+compact_runs=$!
 
 # Release 1.2's layout
 step eco12_scan_shift make eco12-scan-check
@@ -50,14 +56,27 @@ step last_totals_proof make last-totals-proof last-totals-proof-bad
 step mutant_proof make mutant-proof mutant-proof-bad
 step handoff make handoff handoff-check handoff-check-bad
 
+# The compact derivative's layout
+step compact_floorplan make compact-floorplan-check compact-floorplan-check-bad-compact
+step compact_scan_shift make compact-scan-check compact-scan-check-bad
+step compact_four_state make compact-xcheck compact-xcheck-bad
+step compact_clock_tree make compact-clock-check compact-clock-check-bad-compact
+step compact_sram_slew make compact-sram-slew-check compact-sram-slew-check-bad-compact
+step compact_correlation make compact-correlation compact-correlation-bad
+step compact_feed_points make compact-feed-points-check compact-feed-points-check-bad
+step compact_handoff make handoff handoff-check handoff-check-bad RELEASE=1.3
+
 # The 1.0 flow's own checks, and the 1.0 and 1.1 views against their release records
 step floorplan make floorplan-check floorplan-check-bad
 step correlation make correlation correlation-bad
 step base_views make base-check base-check-bad
 step base_views_1_1 make base-check-1.1 base-check-1.1-bad
+step base_views_1_2 make base-check-1.2 base-check-1.2-bad
 
 wait $runs
 finish_signoff eco12_signoff
+wait $compact_runs
+finish_signoff compact_signoff
 
 echo
 for name in "${failures[@]}"; do

@@ -2,8 +2,9 @@
 
 .PHONY: handoff handoff-check handoff-check-bad
 
-# Release 1.2, the default, hands off the metal-only ECO layout; RELEASE=1.1 the image-totals ECO
-# layout and RELEASE=1.0 the frozen 1.0 layout.
+# Release 1.2, the default, hands off the metal-only ECO layout at the base outline; RELEASE=1.3 the
+# compact derivative's layout (make compact), RELEASE=1.1 the image-totals ECO layout and RELEASE=1.0
+# the frozen 1.0 layout.
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 HANDOFF_FLOW := $(FLOW_DIR)
@@ -14,8 +15,11 @@ HANDOFF_DIR := $(BUILD)/handoff_1.1
 else ifeq ($(RELEASE),1.2)
 HANDOFF_FLOW := $(R12_FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
+else ifeq ($(RELEASE),1.3)
+HANDOFF_FLOW := $(COMPACT_FLOW_DIR)
+HANDOFF_DIR := $(BUILD)/handoff_1.3
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 HANDOFF_FINAL := $(HANDOFF_FLOW)/final
 HANDOFF_WORK := $(HANDOFF_FLOW)/handoff

@@ -163,6 +163,25 @@ base-check-1.1-bad:
 	fi
 	@grep -F "FAILED" $(LOGS)/base_check_1_1_bad.log
 
+# The 1.2 base: the views of the rebuilt 1.2 layout must be release 1.2's (runs/r18_handoff.sha256), byte
+# for byte, the GDS aside as for 1.1
+BASE_SUMS_1_2 := runs/r18_handoff.sha256
+.PHONY: base-check-1.2 base-check-1.2-bad
+base-check-1.2:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.2
+	@cd $(BUILD)/handoff && sha256sum --strict -c $(CURDIR)/$(BASE_SUMS_1_2)
+
+# The bad case's list has one wrong checksum, which the check must find.
+base-check-1.2-bad:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.2 > /dev/null
+	@mkdir -p $(LOGS)
+	@sed '1s/^./0/' $(BASE_SUMS_1_2) > $(LOGS)/base_check_1_2_bad.sha256
+	@if (cd $(BUILD)/handoff && sha256sum --strict -c $(CURDIR)/$(LOGS)/base_check_1_2_bad.sha256) \
+	        > $(LOGS)/base_check_1_2_bad.log 2>&1; then \
+	    echo "base check passed the bad case"; exit 1; \
+	fi
+	@grep -F "FAILED" $(LOGS)/base_check_1_2_bad.log
+
 # Sign-off of the earlier releases on their own
 .PHONY: signoff-1.0 signoff-1.1
 signoff-1.0: signoff-full

@@ -85,3 +85,49 @@ compact-xcheck-bad: compact
 	    if grep -qF -- "$$expected" $(COMPACT_XCHECK_DIR)/xcheck_bad.log; then echo "detected: $$expected"; \
 	    else echo "missed: $$expected"; status=1; fi; \
 	done < tests/cases/xcheck_bad/expected.txt; exit $$status
+
+# Pictures of the derivative: placed (the floorplan's judge) and routed
+.PHONY: compact-picture
+compact-picture: doc/images/placed_1_3.png doc/images/routed_1_3.png
+doc/images/placed_1_3.png: $(COMPACT_FLOW_DIR)/place/$(DESIGN_TOP).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/compact_placed_picture.log 2>&1
+doc/images/routed_1_3.png: $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).def flow/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(LOGS)/compact_routed_picture.log 2>&1
+
+ifeq ($(COMPACT),1)
+# Bad cases of the clock-tree and SRAM pin slew checks drawn for the derivative's tree and drivers
+# (tests/cases/clock_tree_bad_compact, tests/cases/sram_slew_bad_compact)
+# $(call expect_findings,LOG,EXPECTED): each line of EXPECTED must be in LOG.
+expect_findings = status=0; while read -r expected; do \
+    if grep -qF -- "$$expected" $(1); then echo "detected: $$expected"; \
+    else echo "missed: $$expected"; status=1; fi; \
+    done < $(2); exit $$status
+
+clock-check-bad-compact: $(call stage_db,final)
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/clock_tree_bad_compact/mutate.tcl $(call clock_check,$(FINAL_DEF),$(LOGS)/clock_check_bad.log); then \
+	    echo "clock check passed the bad case"; exit 1; \
+	fi
+	@$(call expect_findings,$(LOGS)/clock_check_bad.log,tests/cases/clock_tree_bad_compact/expected.txt)
+
+sram-slew-check-bad-compact: $(call stage_db,final)
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/sram_slew_bad_compact/mutate.tcl $(call sram_slew_check,$(FINAL_DEF),$(LOGS)/sram_slew_bad.log); then \
+	    echo "SRAM pin slew check passed the bad case"; exit 1; \
+	fi
+	@$(call expect_findings,$(LOGS)/sram_slew_bad.log,tests/cases/sram_slew_bad_compact/expected.txt)
+endif
+
+# The committed feed points must be those of the derivative's routed DEF; the generator must refuse a DEF
+# without met5 straps (the floorplan's).
+.PHONY: compact-feed-points-check compact-feed-points-check-bad
+compact-feed-points-check: compact
+	@python3 flow/compact/feed_points.py $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).def > $(COMPACT_DIR)/power.toml
+	@cmp $(COMPACT_DIR)/power.toml signoff/himalia_scl_compact.power.toml && \
+	    echo "feed points: signoff/himalia_scl_compact.power.toml matches the routed DEF"
+
+compact-feed-points-check-bad: compact
+	@if python3 flow/compact/feed_points.py $(COMPACT_FLOW_DIR)/floorplan/$(DESIGN_TOP).def > /dev/null 2> $(COMPACT_DIR)/power_bad.log; then \
+	    echo "feed points written from a DEF without straps"; exit 1; \
+	fi
+	@cat $(COMPACT_DIR)/power_bad.log

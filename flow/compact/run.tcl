@@ -1,5 +1,5 @@
 # Stage runner of the compact derivative (release 1.3)
-#   laypnr -threads N -no_splash -exit flow/compact/run.tcl, with COMPACT_STAGE naming the stage script
+#   run by the layout tool (the `layout` call of tools/tools.mk), with COMPACT_STAGE naming the stage script
 #
 # The derivative runs the base flow's stage scripts where they serve as they are, and its own floorplan,
 # clock-tree and spare-cell scripts in flow/compact/. The shared set-up (flow/common.tcl with every file

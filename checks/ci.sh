@@ -60,6 +60,13 @@ signoff_step eco12_function signoff/himalia_scl_1_2.toml --only lock,design,benc
 step eco12_xcheck make eco12-xcheck
 step last_totals_proof make last-totals-proof last-totals-proof-bad
 
+# Release 1.3, the compact derivative: the 1.2 copy synthesized again and laid out in the 3:2 outline at
+# 60% through global placement and the scan chains, its floorplan check with its own bad case, and
+# sign-off's early checks on the stitched DEF. The rest of its flow and checks run in make signoff.
+step compact_flow make compact-gpl
+step compact_floorplan_check make compact-floorplan-check compact-floorplan-check-bad-compact CHECKED_STAGE=stitch
+signoff_step compact_early signoff/himalia_scl_compact.toml --early build/compact/flow/stitch/himalia_scl.def --out build/signoff_compact_early
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

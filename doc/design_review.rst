@@ -8,8 +8,10 @@ shown with its failing case, and the plan and the specification were fixed.
 DR1 to DR11 come from the first review of the plan, R2-1 to R2-6 from the
 second, and DR12 and DR13 were found while the reset scheme was specified.
 E1 to E5 come from the review of the plan for release 1.1, the image totals
-as an ECO on the 1.0 block, and MR1 to MR5 from that of release 1.2, the
-revision and the search status as a metal-only ECO on the 1.1 block. The last column gives the testbench run
+as an ECO on the 1.0 block, MR1 to MR5 from that of release 1.2, the
+revision and the search status as a metal-only ECO on the 1.1 block, and CR1
+to CR3 from that of release 1.3, the compact derivative (the 1.2 design laid
+out again in a 3:2 outline at 60%). The last column gives the testbench run
 (``+test=NAME``) or flow check that covers the finding.
 
 .. list-table::
@@ -325,3 +327,48 @@ revision and the search status as a metal-only ECO on the 1.1 block. The last co
      - ``[frozen]`` with ``base_layers`` and ``clock_tree`` and the
        nets-rerouted goal (37) in r17, and the clock-tree check on the 1.2
        layout (skew 0.583 ns at ss, 1.1 had 0.584 ns)
+   * - CR1
+     - The shared sign-off settings give the static IR check 75 met5 feed
+       points a net at x = 20 and 3050 um up to y = 2050.88 um, for the
+       base die of 3084 x 2064 um. On the derivative's die of about
+       2664 x 1784 um the east points and the top west ones lie on no
+       wire, so the IR check can't run; the derivative's file can't replace
+       them, since included files add up.
+     - serious
+     - The base's points move unchanged into
+       ``signoff/himalia_scl.base_power.toml``, which the 1.0, 1.1 and 1.2
+       configurations include; the derivative's points, at both ends of its
+       own 129 met5 straps, are generated from its routed DEF by
+       ``flow/compact/feed_points.py`` into
+       ``signoff/himalia_scl_compact.power.toml``.
+     - the derivative's sign-off IR check (r19) and
+       ``make compact-feed-points-check`` (the committed points equal those
+       of the routed DEF; a DEF without straps is refused); the base
+       configurations' IR figures in the release run
+   * - CR2
+     - ``flow/floorplan.tcl`` places four macro columns and stops on a core
+       of 2653 um, and ``flow/clock_tree.tcl`` runs the trunk at mid-height
+       across the derivative's line buffers. Both, and every file in
+       ``flow/settings/``, are inputs of the 1.0 stages, so an edit or a
+       derivative settings file dropped there rebuilds 1.0 and breaks its
+       base check.
+     - serious
+     - The derivative has its own floorplan, clock-tree and placement
+       scripts and settings in ``flow/compact/``, run by
+       ``flow/compact/run.tcl``, which reads ``flow/compact/settings/``
+       after the shared set-up; the other stage scripts are shared as they
+       are. No input of the 1.0 stages changed.
+     - ``make base-check``, ``base-check-1.1`` and the new
+       ``base-check-1.2`` (r18's checksums) in ``make signoff``
+   * - CR3
+     - The derivative's correlation would rest on the base's wire fit (r05),
+       and refitting with ``make rc-fit`` overwrites
+       ``flow/settings/rc_fitted.tcl``, which synthesis and every 1.0 stage
+       read.
+     - serious
+     - The derivative's fit is its own file,
+       ``flow/compact/settings/rc_fitted.tcl``, written by ``make
+       compact-rc-fit`` (the fit's output is ``RC_FIT_OUT``) from its own
+       extraction; the first routed trial used the base's values.
+     - ``make compact-correlation`` on the derivative's final layout and its
+       bad case, and the base checks

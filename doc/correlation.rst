@@ -229,3 +229,78 @@ and the typical corner were never correlated, and the fit was not taken
 again on a block built with the fitted values. The repair stages still aim
 at a setup margin of 0 (``flow/settings/timing.tcl``), so no repair targets
 the stage margins.
+
+The compact derivative (release 1.3)
+------------------------------------
+
+The derivative has its own fit, ``flow/compact/settings/rc_fitted.tcl``,
+which its stage runner (``flow/compact/run.tcl``) and its synthesis read
+after the base's values; ``flow/settings/rc_fitted.tcl``, which synthesis and
+every 1.0 stage read, is unchanged. ``make compact-rc-fit`` runs the same
+scripts on the derivative's final layout and writes its own file (the fit's
+output is ``RC_FIT_OUT``). The first routed trials (T1 to T5 in
+``runs/r19_compact.rst``) used the base's values; the fit was taken on the
+T5 layout (commit 1169573, built with the base's values) and every later
+trial and the release use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - base (r05 sample, ``flow/settings/rc_fitted.tcl``)
+     - compact (T5 sample, ``flow/compact/settings/rc_fitted.tcl``)
+   * - sample
+     - 38,353 nets, 604.3 pF of wire
+     - 41,352 nets, 721.2 pF of wire
+   * - kit values, global route C total
+     - +0.8%
+     - +2.5%
+   * - kit values, global route R total
+     - +52.4%
+     - +47.3%
+   * - kit values, placement C total
+     - -12.9%
+     - -17.7%
+   * - via stack per pin, left out
+     - 17.7 ohm
+     - 16.7 ohm
+   * - met1 to met4 C (fF/um)
+     - 0.180, 0.153, 0.207, 0.155
+     - 0.174, 0.154, 0.200, 0.157
+   * - met1 to met4 R (ohm/um)
+     - 0.949, 0.855, 0.662, 0.469
+     - 1.099, 0.775, 0.889, 0.481
+   * - placement wires, signal C and R
+     - 0.206 fF/um, 0.924 ohm/um
+     - 0.218 fF/um, 1.056 ohm/um
+   * - placement wires, clock C and R
+     - 0.210 fF/um, 1.217 ohm/um
+     - 0.217 fF/um, 1.305 ohm/um
+
+The derivative's placement wire values are 3 to 14% above the base's; the
+cause was not traced.
+
+``make compact-correlation`` runs the same check, with the base's stage
+margins, on the derivative's final layout (commit de9768c, the release
+layout)::
+
+    endpoint slack: worst +0.169 ns at u_decision.e_nibble[0][1]$_DFFE_PP_/D (limit 0.30 ns), 0 of 200 over, mean +0.021 ns
+    wire capacitance: estimated 714.7 pF, extracted 716.8 pF, -0.3% (limit 5%)
+    stage place, 194 functional: slack above extracted by up to +0.133 ns (margin 0.85 ns), 0 over
+    stage repair, 194 functional: slack above extracted by up to +0.391 ns (margin 0.70 ns), 0 over
+    stage grt, 194 functional: slack above extracted by up to +0.169 ns (margin 0.25 ns), 0 over
+    stage grt, 6 scan-data: slack above extracted by up to +0.164 ns (margin 0.25 ns), 0 over
+    correlation check: passed
+
+Its bad case (every fitted value raised by half, and margins far below what
+the stages achieve) fails with each expected finding.
+
+A weakness found on the derivative: on the layout with the spare cells at a
+170 um pitch (set aside, ``runs/r19_compact.rst``) the same check failed.
+Five read-data endpoints of the camera FIFO came among the 200 worst, and
+their slack at placement and after repair was up to 4 ns above the extracted
+slack, because global route's hold repair puts delay cells on a segment that
+these paths share with the camera-to-core paths. That is a flow effect that
+the stage margins do not allow for, not a wire estimate; the released layout
+passes because those endpoints are not among its 200 worst.

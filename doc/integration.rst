@@ -13,7 +13,11 @@ metal-only ECO on those spares: the revision in ``ID`` and
 ``STATUS.valley_busy`` (see Release 1.2). Its die, pins, pin order and every
 1.0 cell are those of 1.0. Figures measured on the 1.0 layout are marked
 "r12 layout" and still hold for 1.1 except where Release 1.1 gives a new
-one. Sign-off figures name their run.
+one. Sign-off figures name their run. Release 1.3 is the compact derivative:
+the 1.2 design laid out again in a smaller die, with the same ports, clocks,
+registers and budgets but its own outline, pin places, power straps, clock
+tree and spare cells (see Release 1.3). A chip takes one of the two: 1.2 at
+the base outline or 1.3 at the compact one.
 
 Ports
 -----
@@ -348,7 +352,7 @@ every strap at both ends. The LEF view obstructs every layer up to met5 over
 the whole die, so the chip routes no signals over the block.
 
 Static IR drop was signed off with the straps fed as the chip feeds them. The
-feed points (``signoff/himalia_scl.toml``, section ``[power]``) are both ends
+feed points (``signoff/himalia_scl.base_power.toml``, section ``[power]``) are both ends
 of every strap, at x = 20.00 um and x = 3050.00 um, 150 points for each net.
 They sit a little inside the strap ends so that a small change of the outline
 keeps them on the straps. With every SRAM taken at 6 mW, the drop is 0.34%
@@ -906,6 +910,299 @@ other 432 spare cells keep their inputs tied low and their dont_touch.
 Cluster 28, beside the register unit's read decode, is now empty, so a later
 change of the read data will find its nearest spares 250 um away (clusters
 20, 27 and 29).
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 design, ``ID`` 0x53434C12, laid out again in a
+smaller die: the compact derivative, configuration ``himalia_scl_compact``.
+Ports, registers, clocks, modes, port budgets, resets, the scan scheme and
+the SRAM timing notes are those of 1.2 and of the sections above. The
+outline, pin places, power straps, clock tree and spare cells are its own,
+and are given here beside the base's. ``make handoff RELEASE=1.3`` builds its
+views into ``build/handoff_1.3/`` with the same names and formats as the
+base's (``make handoff-check RELEASE=1.3`` holds them to each other, the RTL
+ports and the die).
+
+Outline
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base (1.0 to 1.2)
+     - compact (1.3)
+   * - die
+     - 3083.38 x 2064.48 um, 6,365,576 um2
+     - 2663.40 x 1784.32 um, 4,752,358 um2
+   * - core
+     - 3063.14 x 2042.72 um
+     - 2643.16 x 1762.56 um, from (10.12, 10.88) um
+   * - utilization at the floorplan
+     - 45% target (46.4% routed)
+     - 60.0% (floorplan check, target 60% within one point)
+   * - macros
+     - four columns: line buffers west, two columns of weight banks, H0,
+       ST and H1 east
+     - two rows of three banks along the north (W0, W1, H0) and south (W2,
+       W3, H1) core edges, LB1, LB0 and ST in the band between them
+
+Pins
+^^^^
+
+As in the base, signal pins sit on the die edge, on met3 on the west and
+east edges and on met2 on the north and south edges, with the same shapes
+and spacing. Each group has a stretch of its edge; the placer orders the
+pins within it by wire length, and the LEF view of ``build/handoff_1.3``
+has the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - group
+     - edge
+     - base stretch (um)
+     - compact stretch, pins placed (um)
+   * - camera (71)
+     - west
+     - middle third of the edge
+     - 594.8 to 1189.5; y = 688.5 to 959.1
+   * - flags (71)
+     - east
+     - between ST and H0, 40 um in from each
+     - 594.8 to 1189.5 (middle third); y = 912.9 to 1189.0
+   * - AHB, ``hclk``, ``hresetn`` (92)
+     - north
+     - middle third of the edge
+     - 887.8 to 1775.6; x = 888.0 to 1774.9
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - 40 to 100 um from the west end
+     - the same; x = 98.67 and 99.59
+   * - scan (18)
+     - south
+     - middle third of the edge
+     - 887.8 to 1775.6; x = 888.0 to 1774.9
+
+Power pins
+^^^^^^^^^^
+
+The grid is the base's: met1 rails, met4 straps (1.6 um at a 27.14 um
+pitch) and met5 straps (1.6 um at a 27.2 um pitch for each net), met5 shared
+with the chip. The derivative's met5 straps, its supply pins, run from
+x = 10.12 to 2653.28 um: 65 ``VSS`` straps at y = 24.48 + 27.2 k um (the
+last at 1765.28 um) and 64 ``VDD`` straps at y = 38.08 + 27.2 k um (the last
+at 1751.68 um). Static IR was signed off with each strap fed at both ends,
+x = 20.00 and 2643.40 um (``signoff/himalia_scl_compact.power.toml``,
+written from the routed DEF by ``flow/compact/feed_points.py``), with every
+SRAM at 6 mW: 0.378% on ``VDD`` and 0.358% on ``VSS`` (6.81 and 6.45 mV),
+both worst at LB0 (``u_line_buffer.u_ram0.u_macro``), against a limit of 3%
+(run r20).
+
+Clock insertion delay
+^^^^^^^^^^^^^^^^^^^^^
+
+The project's clock-tree check on the 1.3 layout, over all 8,950
+``clk_core`` sinks (the 18 macro clock pins among them), the same at both
+modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - corner
+     - base 1.2 (r17)
+     - compact 1.3, insertion (ns)
+     - compact skew (ns)
+   * - ss_100C_1v60
+     - 2.678 to 3.262 ns, skew 0.583 ns
+     - 2.793 to 3.345
+     - 0.552
+   * - tt_025C_1v80
+     - skew 0.292 ns
+     - 1.588 to 1.872
+     - 0.284
+   * - ff_n40C_1v95
+     - skew 0.179 ns
+     - 1.077 to 1.267
+     - 0.190
+
+The trunk runs from the port at the southwest corner north in the west gap,
+east between the south row and the line buffers, and ends at (1290, 871) um.
+
+Spare cells
+^^^^^^^^^^^
+
+As in 1.1: clusters of two ``inv_2`` and one each of ``buf_4``,
+``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2`` and ``mux2_2``, inputs tied
+low by the cluster's ``conb_1``, dont_touch, named ``spare_N_KIND_M`` and
+``spare_N_tie``, no spare flops. The 1.3 layout holds 35 clusters (315
+cells, 0.8% of the placed cells): 30 on a 190 um grid over the standard-cell
+area and 5 at units that the grid leaves out of reach. Every unit has a
+cluster within 150 um of its cells (140 um at most, ``u_ahb_sees_core_pin``
+and ``u_ahb_sees_core_reset``). None is used. The places of the tie cells
+are (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 10 10 15 15 10
+
+   * - cluster
+     - x
+     - y
+     -
+     - cluster
+     - x
+     - y
+     -
+   * - 0
+     - 101.2
+     - 97.9
+     -
+     - 18
+     - 114.1
+     - 1055.4
+     -
+   * - 1
+     - 2575.5
+     - 108.8
+     -
+     - 19
+     - 1253.0
+     - 1052.6
+     -
+   * - 2
+     - 104.9
+     - 293.8
+     -
+     - 20
+     - 1432.0
+     - 1049.9
+     -
+   * - 3
+     - 2573.2
+     - 291.0
+     -
+     - 21
+     - 1627.0
+     - 1052.6
+     -
+   * - 4
+     - 108.1
+     - 484.2
+     -
+     - 22
+     - 1815.2
+     - 1055.4
+     -
+   * - 5
+     - 2576.0
+     - 481.4
+     -
+     - 23
+     - 2576.0
+     - 1052.6
+     -
+   * - 6
+     - 109.9
+     - 674.6
+     -
+     - 24
+     - 110.9
+     - 1240.3
+     -
+   * - 7
+     - 1247.5
+     - 674.6
+     -
+     - 25
+     - 2573.2
+     - 1243.0
+     -
+   * - 8
+     - 1428.8
+     - 677.3
+     -
+     - 26
+     - 101.7
+     - 1430.7
+     -
+   * - 9
+     - 1620.1
+     - 677.3
+     -
+     - 27
+     - 2578.3
+     - 1430.7
+     -
+   * - 10
+     - 1818.8
+     - 677.3
+     -
+     - 28
+     - 100.3
+     - 1626.6
+     -
+   * - 11
+     - 2577.8
+     - 677.3
+     -
+     - 29
+     - 2578.8
+     - 1621.1
+     -
+   * - 12
+     - 109.9
+     - 865.0
+     -
+     - 30
+     - 1617.8
+     - 1713.6
+     -
+   * - 13
+     - 1246.6
+     - 865.0
+     -
+     - 31
+     - 552.0
+     - 1137.0
+     -
+   * - 14
+     - 1437.5
+     - 867.7
+     -
+     - 32
+     - 1012.9
+     - 1150.6
+     -
+   * - 15
+     - 1631.6
+     - 865.0
+     -
+     - 33
+     - 1719.0
+     - 1457.9
+     -
+   * - 16
+     - 1813.8
+     - 865.0
+     -
+     - 34
+     - 762.2
+     - 1147.8
+     -
+   * - 17
+     - 2572.3
+     - 865.0
+     -
+     -
+     -
+     -
+     -
+
 
 Open items
 ----------

@@ -199,3 +199,23 @@ where the sign-off column names a run.
      - 0
      - 46.4% of 6.26 mm2, 38,938 cells
      - r18_release.rst
+   * - r19
+     - 1169573 to a2f4768
+     - compact derivative: floorplan, eight clock-tree trials, three spare pitches; sign-off at 170 um FAIL on mutants (no pending row yet)
+     - +0.527 (170 um layout, sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 60.0% of 4.66 mm2 at the floorplan
+     - r19_compact.rst
+   * - r20
+     - de9768c
+     - release 1.3 closing run (--record): SIGNOFF OPEN on mutants alone
+     - +0.758
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 62.0% of 4.66 mm2, 40,843 cells
+     - r20_closing.rst

@@ -29,6 +29,21 @@ himalia_scl_1_2,setup_slack_ns,0.539341
 himalia_scl_1_2,synth_cells,31191
 himalia_scl_1_2,timed_endpoints,55710
 himalia_scl_1_2,wire_length_um,3.04572e+06
+himalia_scl_compact,bench_cam_stall_cycles,0
+himalia_scl_compact,bench_flag_latency_cycles,23
+himalia_scl_compact,cell_area_um2,583008
+himalia_scl_compact,core_area_um2,4.65873e+06
+himalia_scl_compact,die_area_um2,4.75236e+06
+himalia_scl_compact,excepted_endpoints,366
+himalia_scl_compact,exceptions,16
+himalia_scl_compact,hold_slack_ns,0.05526
+himalia_scl_compact,max_delays_ns,12
+himalia_scl_compact,period_ns,12
+himalia_scl_compact,power_mw,128.159
+himalia_scl_compact,setup_slack_ns,0.757774
+himalia_scl_compact,synth_cells,31180
+himalia_scl_compact,timed_endpoints,55770
+himalia_scl_compact,wire_length_um,3.43001e+06
 himalia_scl_eco,bench_cam_stall_cycles,0
 himalia_scl_eco,bench_flag_latency_cycles,23
 himalia_scl_eco,cell_area_um2,572090

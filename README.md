@@ -1,10 +1,13 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. **Release 1.2 (commit eb6021d) is not signed off**: in its
-release run r18 every check of its sign-off configuration passed except the
-mutant check, 25 of 30 mutants caught where 26 are needed. The check's proof
-of one survivor runs out of a fixed CPU limit in most runs, and the
+array controller. It comes in two layouts of one design: **release 1.2** at
+the base outline (6.37 mm2) and **release 1.3**, the compact derivative,
+the same 1.2 design laid out again in a 3:2 outline at 60% starting
+utilization (4.75 mm2, 25% less). **Neither is signed off**: in their closing
+and release runs every check of their sign-off configurations passed except
+the mutant check, 25 of 30 mutants caught where 26 are needed. The check's
+proof of one survivor runs out of a fixed CPU limit in most runs, and the
 project's own proof (`make mutant-proof`) shows that this mutant changes no
 output (see Status).
 
@@ -18,11 +21,81 @@ reached over AHB-Lite. The block is one flat level, `himalia_scl`, on sky130hd
 with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
 (`NUM_LANES` = 4).
 
-<img src="doc/images/routed_1_2.png" width="480" alt="routed block, release 1.2">
+<img src="doc/images/routed_1_3.png" width="420" alt="routed block, release 1.3 (compact)"> <img src="doc/images/routed_1_2.png" width="480" alt="routed block, release 1.2">
+
+## Release 1.3: the compact derivative, targets and results
+
+Release 1.3 is the commit tagged `release-1.3`. It implements the 1.2 design (the 1.2
+patched sources, design description, bench and vectors; `ID` reads
+0x53434C12) again from synthesis in a 3:2 outline at 60% starting
+utilization, as the configuration `signoff/himalia_scl_compact.toml`
+(`make compact`, outputs in `build/compact/`). Function, registers, ports,
+clocks, modes and targets are 1.2's; the outline, floorplan, power grid,
+clock tree, placement, routing and spare cells are new (see What changed
+since 1.2). Its closing run r20 (`signoff run
+signoff/himalia_scl_compact.toml --record` on the layout of commit de9768c,
+which the release commit rebuilds unchanged) ended SIGNOFF OPEN with 28
+checks passing and only the mutant row open (`runs/r20_closing.rst`).
+Its release run, `make signoff` and then `signoff run
+signoff/himalia_scl_compact.toml --release` from a clean checkout of that
+commit with an empty build folder, is to be recorded as r21; until it is,
+the figures below are those of r20.
+
+| target | limit | 1.2 (r17) | 1.3 compact (r20) | source |
+|---|---|---|---|---|
+| outline | 3:2; compact die at most 4,900,000 um2 | 3083.38 x 2064.48 um, 6,365,576 um2 | 2663.40 x 1784.32 um, 4,752,358 um2 | sign-off |
+| utilization at the floorplan (macros, scan-netlist cells, taps, spares over the core) | 45% (base), 60% within one point (compact) | 46.4% at sign-off | 60.0% at the floorplan, 62.0% routed | project floorplan check, sign-off |
+| clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns, setup slack >= 0 | +0.539 ns | +0.758 ns (`gen_lane[1].u_lane.accumulator_sum[2]` to `score_raw[20]`) | sign-off |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.051 ns | +0.055 ns (`cam_data[39]` to `u_cam_in.beat_data[39]`) | sign-off |
+| clk_cam, hclk and port budgets | as the specification's limits | met | met (slack, sdc, constrained, clocks pass) | sign-off |
+| clk_core insertion delay and skew, every corner and mode, all 8,950 sinks with the 18 macro clock pins | 3.5 ns, 0.6 ns | 2.68 to 3.26 ns, skew 0.583 ns at ss | 2.79 to 3.35 ns, skew 0.552 ns at ss (0.284 tt, 0.190 ff) | project clock-tree check |
+| slew at every SRAM input pin, ss, both modes | 0.30 ns (clock pins 0.25 ns) | 0.183, 0.169, 0.213 ns | 0.183 data, 0.227 address, 0.143 clock | project SRAM pin check |
+| scan: eight chains stitched by location, shift at 25 MHz | chains intact, near-equal | 9,711 flops, 9,777 bits, 0 wrong | 1,213 and 1,214 flops, 9,777 bits, 0 wrong | project scan check, sign-off |
+| four-state reset check | no X at the outputs after the minimum resets | RTL | RTL and the routed netlist (`make compact-xcheck`) | project check |
+| spare clusters, about 1% of the cells, within 150 um of every unit | as the 1.1 plan | 50 clusters, 450 cells | 35 clusters, 315 cells (0.8%), 140 um at most | floorplan and placement stages |
+| correlation: 200 worst endpoints within 0.3 ns, wire capacitance within 5%, stages within their margins | met | met (1.0 layout, r12) | worst +0.169 ns, -0.3%, all stages within margin | project correlation check |
+| power grid met4 and met5, static IR per rail, each SRAM at 6 mW | 3% | 0.34%, 0.36% | 0.378% VDD, 0.358% VSS | sign-off |
+| global route | no overflow | 0 | 0 (tightest 118%, in the band above LB0) | global route stage |
+| last site row's flags after the last beat | 40 clk_core cycles | 23 | 23 | bench `+test=workload` |
+| camera stalls | 0 | 0 | 0 | bench |
+| planned size | about 38,000 placed cells | 38,938 | 40,843 (31,180 synthesized) | sign-off |
+| coverage | 90% of lines and branches | 99.5%, 99.5% | 99.53%, 99.47% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (**open**), 15 of 20 | 25 of 30 (**open**, 'tool:' row), 15 of 20 | sign-off |
+| DRC, LVS, antennas | clean | clean | 0 DRC markers, LVS and antennas clean | sign-off |
+
+Power on the workload at the typical corner is 128.2 mW (1.2: 124.4 mW), of
+which the nine SRAMs take 83.5 mW. Routed wire is 3.43 m (1.2: 3.05 m).
+
+## What changed since 1.2
+
+* A new layout of the same design: the six 512x32 banks in two rows of
+  three along the north and south core edges, port 1 toward the band between
+  them, where LB1, LB0 and ST stand; camera west, flags east, AHB north,
+  `clk_core` at the southwest corner, scan south (`doc/plan.rst`, Release
+  1.3; `doc/integration.rst`, Release 1.3, gives the outline, pin map, power
+  pins and spare clusters beside the base's). The pictures of the placed
+  and routed block are `doc/images/placed_1_3.png` and `routed_1_3.png`.
+* Its own floorplan, clock-tree and placement scripts and settings in
+  `flow/compact/`, run over the base flow's make rules by
+  `flow/compact/run.tcl` and `flow/compact/compact.mk`; every input of the
+  1.0 stages is unchanged, so 1.0, 1.1 and 1.2 rebuild to their recorded
+  views (`make base-check`, `base-check-1.1`, and the new `base-check-1.2`
+  against r18's checksums).
+* The clock trunk ends at the point that makes the longest port-to-sink path
+  shortest (3.93 mm, against 4.51 mm from the centre of the sinks), and the
+  gate groups are smaller than the base's; the base's tree structure missed
+  the 3.5 ns insertion limit here by 24 to 79 ps (`runs/r19_compact.rst`).
+* Its own wire fit, `flow/compact/settings/rc_fitted.tcl` (`make
+  compact-rc-fit`), with `flow/settings/rc_fitted.tcl` unchanged
+  (`doc/correlation.rst`).
+* The static IR feed points follow the outline: the base's moved unchanged
+  into `signoff/himalia_scl.base_power.toml`, the derivative's are generated
+  from its routed DEF into `signoff/himalia_scl_compact.power.toml`.
+* `make handoff RELEASE=1.3` builds its views into `build/handoff_1.3/`.
 
 ## Release 1.2: targets and results
 
-Release 1.2 is commit eb6021d. It puts the revision into `ID` (0x53434C12)
+Release 1.2 is commit eb6021d, the base outline. It puts the revision into `ID` (0x53434C12)
 and adds `STATUS.valley_busy`, as a metal-only ECO on the spare cells of the
 1.1 database (see What changed since 1.1). From a clean checkout of that
 commit beside the lock folder, with an empty build folder, `make signoff`
@@ -150,9 +223,16 @@ outline are 1.0's (`[frozen]` in `signoff/himalia_scl_eco.toml`).
 Closed:
 
 * the specification (`doc/interface.rst`), the plan with its budgets,
-  floorplan and the 1.1 and 1.2 ECOs (`doc/plan.rst`), the review table with
-  the 1.1 rows E1 to E5 and the 1.2 rows MR1 to MR5
-  (`doc/design_review.rst`);
+  floorplan, the 1.1 and 1.2 ECOs and the 1.3 compact derivative
+  (`doc/plan.rst`), the review table with the 1.1 rows E1 to E5, the 1.2
+  rows MR1 to MR5 and the 1.3 rows CR1 to CR3 (`doc/design_review.rst`);
+* the compact derivative (release 1.3): its flow from the 1.2 sources to GDS
+  at 60% in the 3:2 outline, routed with no overflow and no DRC marker; every
+  check of `himalia_scl_compact` but the mutant check passes (r20); the
+  project's floorplan, scan shift, four-state (RTL and routed netlist),
+  clock-tree, SRAM pin slew, correlation and feed-point checks pass on its
+  layout, each with a bad case that must fail; its hand-off views
+  (`make handoff RELEASE=1.3`);
 * the reference model and its vectors, the RTL at full size with four lanes,
   and the testbench, for 1.0 and as patched for 1.1 and 1.2: all twelve runs
   pass with every output checked on every edge;
@@ -172,7 +252,9 @@ Closed:
 
 Open (it stands in `signoff/pending` with its figure):
 
-* **mutants** ('tool:' rows for both configurations): the weight-store
+* **mutants** ('tool:' rows for every configuration, the derivative's
+  `himalia_scl_compact:mutants` among them, whose draw and verdicts are
+  1.2's line for line): the weight-store
   mutant at `scl_weight_store.sv:440` changes no output, but the command's
   proof of it runs under a fixed 20 s CPU limit that patience does not raise,
   and it finished in only 4 of the 11 runs of release 1.0 (which then count
@@ -196,6 +278,19 @@ Open (it stands in `signoff/pending` with its figure):
   after a clear was checked under light load only (`runs/r17_closing.rst`).
 * Cluster 28, the spares beside the register unit, is used up by 1.2
   (`doc/integration.rst`).
+* Compact derivative: its clock tree meets the limits with little room
+  (insertion 3.345 ns against 3.5, skew 0.552 ns against 0.6 at ss), and
+  small changes of placement moved the latest sink by up to 0.2 ns in the
+  trials (`runs/r19_compact.rst`); a later ECO must run the clock-tree check.
+* Compact derivative: its spare cells are 0.8% of the placed cells (35
+  clusters), below 1.1's 1.2%; the 190 um grid gives 30 points, and the
+  closer pitches tried (170 and 180 um) missed the correlation or the
+  insertion limit.
+* The correlation check's stage margins do not allow for hold delay cells
+  that global route puts on a segment shared with setup paths: on the
+  derivative's set-aside 170 um layout, five camera FIFO read-data endpoints
+  missed the placement and repair margins that way (`runs/r19_compact.rst`,
+  `doc/correlation.rst`). The released layouts pass.
 
 ## Release 1.0
 
@@ -209,12 +304,13 @@ the GDS aside). Its sign-off configuration is `signoff/himalia_scl.toml`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, the own mutant proof, sign-off's early run, for 1.1 and 1.2 the patched copy's model, vectors, sign-off function checks and reset check, and the `LAST_TOTALS` proof |
+| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, the own mutant proof, sign-off's early run, for 1.1 and 1.2 the patched copy's model, vectors, sign-off function checks and reset check, the `LAST_TOTALS` proof, and the compact derivative's flow through the scan chains with its floorplan check and sign-off's early run (its later stages and checks run in `make signoff`) |
 | `make place`, `make final` | the 1.0 flow: synthesis, floorplan, scan, power grid and placement, then clock tree, repair, routing, fill, extraction, the timing ECO stage and the GDS (outputs in `build/flow/`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on the 1.0 database, and the GDS (outputs in `build/eco/`) |
 | `make eco12` | release 1.2: the 1.2 copy, its synthesis, the plan, the spare rewiring, the routing of the changed nets with the rest held, the splice, extraction and checks, and the GDS (outputs in `build/eco12/`) |
-| `make handoff` | the 1.2 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.1` and `RELEASE=1.0` build the earlier views in `build/handoff_1.1/` and `build/handoff_1.0/` |
-| `make signoff` | all three releases: each flow, the 1.2 sign-off run and the project's own checks (scan shift, four-state reset, clock tree and SRAM pin slew on the 1.2 layout, the `LAST_TOTALS` and mutant proofs, hand-off views, the 1.0 floorplan and correlation checks, and the 1.0 and 1.1 base views); `make signoff-1.0` and `make signoff-1.1` run the earlier configurations |
+| `make compact` | release 1.3, the compact derivative: the 1.2 copy synthesized again with the derivative's wire fit, its floorplan, scan, power grid, placement with spare cells, clock tree, repair, routing, extraction, the timing ECO stage and the GDS (outputs in `build/compact/`); `make compact-TARGET` runs a flow target on it (`compact-gpl`, `compact-clock-check`, `compact-correlation`, `compact-rc-fit` and so on) |
+| `make handoff` | the 1.2 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.3` builds the compact derivative's views in `build/handoff_1.3/`, and `RELEASE=1.1` and `RELEASE=1.0` the earlier ones in `build/handoff_1.1/` and `build/handoff_1.0/` |
+| `make signoff` | all four releases: each flow, the 1.2 and the derivative's sign-off runs side by side, and the project's own checks (scan shift, four-state reset, clock tree and SRAM pin slew on the 1.2 and the derivative's layouts, the derivative's floorplan, correlation and feed-point checks and hand-off views, the `LAST_TOTALS` and mutant proofs, the 1.2 hand-off views, the 1.0 floorplan and correlation checks, and the 1.0, 1.1 and 1.2 base views); `make signoff-1.0` and `make signoff-1.1` run the earlier configurations |
 
 `build/` is scratch space and may be a link to a folder outside the checkout.
 Every stage is redone when the content of its inputs changes.

@@ -38,6 +38,30 @@ Judged at placement and global route, it needed no second floorplan:
 
 Routed wire is 3.43 m (3.04 m in the base, whose die is 34% larger).
 
+Nets across each gap of the released layout, counted on the routed DEF by
+``python3 flow/compact/gap_nets.py build/compact/flow/final/himalia_scl.def``
+(a column gap is crossed by a net whose vertical wires inside it reach from
+the band to the strip at the core edge; the rows beside the line buffers
+count every net with a horizontal wire in them)::
+
+    north row, west edge to W0        149 um wide      1 nets
+    north row, W0 to W1               149 um wide     49 nets
+    north row, W1 to H0               148 um wide     90 nets
+    north row, H0 to east edge        149 um wide      0 nets
+    south row, west edge to W2        149 um wide      2 nets
+    south row, W2 to W3               149 um wide     71 nets
+    south row, W3 to H1               148 um wide     64 nets
+    south row, H1 to east edge        149 um wide      0 nets
+    band, LB1 to LB0                   80 um wide    126 nets
+    band, above LB1 and LB0           163 um wide   3548 nets
+    band, below LB1 and LB0           168 um wide   3675 nets
+
+The column gaps carry 49 to 90 nets each between the band and the strips, in
+149 um; the base's channel between its bank columns carried about 220 in
+107 um. The rows beside the line buffers are the busiest: most of the band's
+east-west traffic runs through them, and the global router's tightest spot
+(118%) is at their east end.
+
 Clock tree
 ----------
 

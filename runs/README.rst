@@ -219,3 +219,13 @@ where the sign-off column names a run.
      - 0
      - 62.0% of 4.66 mm2, 40,843 cells
      - r20_closing.rst
+   * - r21
+     - a3cd817
+     - release 1.3: make signoff (all project checks pass, both sign-offs OPEN on mutants), --release FAIL on mutants alone
+     - +0.758
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 62.0% of 4.66 mm2, 40,843 cells
+     - r21_release.rst

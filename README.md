@@ -25,23 +25,26 @@ with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
 
 ## Release 1.3: the compact derivative, targets and results
 
-Release 1.3 is the commit tagged `release-1.3`. It implements the 1.2 design (the 1.2
-patched sources, design description, bench and vectors; `ID` reads
-0x53434C12) again from synthesis in a 3:2 outline at 60% starting
-utilization, as the configuration `signoff/himalia_scl_compact.toml`
-(`make compact`, outputs in `build/compact/`). Function, registers, ports,
-clocks, modes and targets are 1.2's; the outline, floorplan, power grid,
-clock tree, placement, routing and spare cells are new (see What changed
-since 1.2). Its closing run r20 (`signoff run
-signoff/himalia_scl_compact.toml --record` on the layout of commit de9768c,
-which the release commit rebuilds unchanged) ended SIGNOFF OPEN with 28
-checks passing and only the mutant row open (`runs/r20_closing.rst`).
-Its release run, `make signoff` and then `signoff run
-signoff/himalia_scl_compact.toml --release` from a clean checkout of that
-commit with an empty build folder, is to be recorded as r21; until it is,
-the figures below are those of r20.
+Release 1.3 is commit a3cd817 (tag `release-1.3`). It implements the 1.2
+design (the 1.2 patched sources, design description, bench and vectors;
+`ID` reads 0x53434C12) again from synthesis in a 3:2 outline at 60%
+starting utilization, as the configuration
+`signoff/himalia_scl_compact.toml` (`make compact`, outputs in
+`build/compact/`). Function, registers, ports, clocks, modes and targets are
+1.2's; the outline, floorplan, power grid, clock tree, placement, routing and
+spare cells are new (see What changed since 1.2). From a clean checkout of
+that commit beside the lock folder, with an empty build folder, `make
+signoff` passed every project check on both layouts and the 1.0, 1.1 and
+1.2 base checks, and ended SIGNOFF OPEN for both `himalia_scl_1_2` and
+`himalia_scl_compact` with only the mutant row open; `signoff run
+signoff/himalia_scl_compact.toml --release` on its results ended SIGNOFF
+FAIL with 29 checks passing, lock, goals and record among them, and the
+mutant check failing, since a release run takes no pending row
+(`runs/r21_release.rst`). Its layout is byte-identical to that of the
+closing run r20 (`runs/r20_closing.rst`), and the figures below are those
+of both runs.
 
-| target | limit | 1.2 (r17) | 1.3 compact (r20) | source |
+| target | limit | 1.2 (r17) | 1.3 compact (r20, r21) | source |
 |---|---|---|---|---|
 | outline | 3:2; compact die at most 4,900,000 um2 | 3083.38 x 2064.48 um, 6,365,576 um2 | 2663.40 x 1784.32 um, 4,752,358 um2 | sign-off |
 | utilization at the floorplan (macros, scan-netlist cells, taps, spares over the core) | 45% (base), 60% within one point (compact) | 46.4% at sign-off | 60.0% at the floorplan, 62.0% routed | project floorplan check, sign-off |
@@ -91,7 +94,8 @@ which the nine SRAMs take 83.5 mW. Routed wire is 3.43 m (1.2: 3.05 m).
 * The static IR feed points follow the outline: the base's moved unchanged
   into `signoff/himalia_scl.base_power.toml`, the derivative's are generated
   from its routed DEF into `signoff/himalia_scl_compact.power.toml`.
-* `make handoff RELEASE=1.3` builds its views into `build/handoff_1.3/`.
+* `make handoff RELEASE=1.3` builds its views into `build/handoff_1.3/`;
+  their checksums from the release build are in `runs/r21_handoff.sha256`.
 
 ## Release 1.2: targets and results
 
@@ -228,7 +232,7 @@ Closed:
   rows MR1 to MR5 and the 1.3 rows CR1 to CR3 (`doc/design_review.rst`);
 * the compact derivative (release 1.3): its flow from the 1.2 sources to GDS
   at 60% in the 3:2 outline, routed with no overflow and no DRC marker; every
-  check of `himalia_scl_compact` but the mutant check passes (r20); the
+  check of `himalia_scl_compact` but the mutant check passes (r20, r21); the
   project's floorplan, scan shift, four-state (RTL and routed netlist),
   clock-tree, SRAM pin slew, correlation and feed-point checks pass on its
   layout, each with a bad case that must fail; its hand-off views

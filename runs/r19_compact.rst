@@ -36,7 +36,7 @@ Judged at placement and global route, it needed no second floorplan:
   logic in the band and the three column gaps, with the strips along the
   north and south edges lightly used and the camera logic west of LB1.
 
-Routed wire is 3.43 m (3.04 m in the base, whose die is 34% larger).
+Routed wire is 3.43 m (3.05 m in 1.2, whose die is 34% larger).
 
 Nets across each gap of the released layout, counted on the routed DEF by
 ``python3 flow/compact/gap_nets.py build/compact/flow/final/himalia_scl.def``

@@ -168,6 +168,7 @@ include flow/backend.mk
 include eco/eco.mk
 include eco/release_1_2/release.mk
 include flow/compact/compact.mk
+include fast/fast.mk
 include flow/handoff.mk
 include checks/mutant_proof.mk
 include checks/last_totals_proof.mk

@@ -7,11 +7,13 @@
 set here [file dirname [file normalize [info script]]]
 set settings [file join [file dirname $here] flow settings]
 foreach name {floorplan scan place} { source [file join $settings $name.tcl] }
-# A derivative's settings folder (CHECK_SETTINGS, such as flow/compact/settings) is read after the
-# flow's, as its stages read it; its fitted wire values are not settings of the floorplan.
+# A derivative's settings folders (CHECK_SETTINGS, such as flow/compact/settings) are read after the
+# flow's, in the order given, as its stages read them; fitted wire values are not settings of the floorplan.
 if {[info exists env(CHECK_SETTINGS)] && $env(CHECK_SETTINGS) ne ""} {
-    foreach file [lsort [glob -directory $env(CHECK_SETTINGS) *.tcl]] {
-        if {[file tail $file] ne "rc_fitted.tcl"} { source $file }
+    foreach folder $env(CHECK_SETTINGS) {
+        foreach file [lsort [glob -directory $folder *.tcl]] {
+            if {[file tail $file] ne "rc_fitted.tcl"} { source $file }
+        }
     }
 }
 
@@ -68,7 +70,15 @@ if {$stage eq "floorplan"} {
     foreach inst [$block getInsts] { set used [expr {$used + [area $inst]}] }
     set utilization [expr {$used / $core_area}]
     set target $floorplan(utilization)
-    if {abs($utilization - $target) > $floorplan(tolerance)} {
+    if {[info exists floorplan(utilization_max)]} {
+        if {$utilization > $floorplan(utilization_max)} {
+            finding [format "utilization at the floorplan %.1f%%, at most %.0f%%" \
+                [expr {100 * $utilization}] [expr {100 * $floorplan(utilization_max)}]]
+        } else {
+            pass [format "utilization at the floorplan %.1f%%, at most %.0f%% (cells, taps and macros over %.3f mm2)" \
+                [expr {100 * $utilization}] [expr {100 * $floorplan(utilization_max)}] [expr {$core_area / 1e6}]]
+        }
+    } elseif {abs($utilization - $target) > $floorplan(tolerance)} {
         finding [format "utilization at the floorplan %.1f%%, target %.0f%% +- %.0f" \
             [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $floorplan(tolerance)}]]
     } else {
@@ -80,6 +90,63 @@ if {$stage eq "floorplan"} {
         finding [format "core aspect %.3f, target %.2f" $aspect $floorplan(aspect)]
     } else {
         pass [format "core %.1f x %.1f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+    }
+}
+
+# Recorded outline
+# A drop-in (flow/fast/settings/outline.tcl) keeps the recorded die, core, rows, macro places and pins
+# exactly, and on the placed design the power grid and its pins as well.
+if {[info exists ::outline(die)]} {
+    source [file join $here outline.tcl]
+    set record [outline_record $block]
+    foreach key {die core rows} {
+        if {[dict get $record $key] ne $::outline($key)} {
+            finding "$key differs from the recorded outline: [dict get $record $key], recorded $::outline($key)"
+        } else {
+            pass "$key as recorded"
+        }
+    }
+    set recorded_macros {}
+    foreach entry $::outline(macros) { dict set recorded_macros [lindex $entry 0] [lrange $entry 1 end] }
+    set moved 0
+    foreach entry [dict get $record macros] {
+        set name [lindex $entry 0]
+        if {![dict exists $recorded_macros $name]} {
+            finding "macro $name is not in the recorded outline"
+            incr moved
+        } elseif {[lrange $entry 1 end] ne [dict get $recorded_macros $name]} {
+            finding "macro $name at [lrange $entry 1 end], recorded [dict get $recorded_macros $name]"
+            incr moved
+        }
+    }
+    if {[llength [dict get $record macros]] != [dict size $recorded_macros]} {
+        finding "[llength [dict get $record macros]] macros, recorded [dict size $recorded_macros]"
+    } elseif {!$moved} {
+        pass "[dict size $recorded_macros] macros at their recorded places"
+    }
+    set supplies [expr {$stage eq "placed" ? {} : {VDD VSS}}]
+    set recorded_pins {}
+    foreach entry $::outline(pins) {
+        if {[lindex $entry 0] ni $supplies} { dict lappend recorded_pins [lindex $entry 0] [lrange $entry 1 end] }
+    }
+    set actual_pins {}
+    foreach entry [dict get $record pins] { dict lappend actual_pins [lindex $entry 0] [lrange $entry 1 end] }
+    set moved 0
+    foreach name [lsort -unique [concat [dict keys $recorded_pins] [dict keys $actual_pins]]] {
+        set actual [expr {[dict exists $actual_pins $name] ? [lsort [dict get $actual_pins $name]] : "none"}]
+        set recorded [expr {[dict exists $recorded_pins $name] ? [lsort [dict get $recorded_pins $name]] : "none"}]
+        if {$actual ne $recorded} {
+            if {[incr moved] <= 10} { finding "pin $name moved: [lrange $actual 0 1], recorded [lrange $recorded 0 1]" }
+        }
+    }
+    if {$moved > 10} { finding "[expr {$moved - 10}] more pins moved" }
+    if {!$moved} { pass "[dict size $recorded_pins] pins at their recorded places" }
+    if {$stage eq "placed"} {
+        if {[dict get $record grid] ne $::outline(grid)} {
+            finding "power grid differs from the recorded outline"
+        } else {
+            pass "power grid as recorded"
+        }
     }
 }
 

@@ -1,15 +1,8 @@
 # Parts of the sign-off configuration that every release shares. The static IR check's feed points
 # follow the outline, so they stand in a file for each outline: himalia_scl.base_power.toml for the
-# base outline (releases 1.0, 1.1 and 1.2), himalia_scl_compact.power.toml for the compact derivative.
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# base outline (releases 1.0, 1.1 and 1.2), himalia_scl_compact.power.toml for the compact outline
+# (releases 1.3 and 1.4). The modes follow the clock period: himalia_scl.modes.toml for 12.0 ns, and
+# the speed grade's own in its configuration.
 
 # SRAM macros
 # The layout uses run-time copies of the kit's LEFs with antenna gate areas on the input pins, so

@@ -1,6 +1,6 @@
 # Himalia-SCL sign-off configuration, release 1.2: the ID revision and the search status as a
 # metal-only ECO on the 1.1 block
-include = ["signoff/himalia_scl.limits.toml", "signoff/himalia_scl.common.toml", "signoff/himalia_scl.base_power.toml"]
+include = ["signoff/himalia_scl.limits.toml", "signoff/himalia_scl.common.toml", "signoff/himalia_scl.modes.toml", "signoff/himalia_scl.base_power.toml"]
 name = "himalia_scl_1_2"
 design = "build/eco12/src/design.json"
 patience = 6

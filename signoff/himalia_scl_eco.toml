@@ -1,5 +1,5 @@
 # Himalia-SCL sign-off configuration, release 1.1: the image totals as an ECO on the 1.0 block
-include = ["signoff/himalia_scl.limits.toml", "signoff/himalia_scl.common.toml", "signoff/himalia_scl.base_power.toml"]
+include = ["signoff/himalia_scl.limits.toml", "signoff/himalia_scl.common.toml", "signoff/himalia_scl.modes.toml", "signoff/himalia_scl.base_power.toml"]
 name = "himalia_scl_eco"
 design = "build/eco/src/design.json"
 patience = 6

@@ -1,7 +1,7 @@
 # Insertion delay and skew of clk_core on the routed DEF, at every corner and mode
-# Environment: CHECK_DEF, SETUP_DIR, PDK_ROOT, and optionally CHECK_MUTATE, a script run on the
-# extracted design before it is timed (tests/cases/clock_tree_bad). Every finding is printed as FAIL;
-# any finding or error exits with 1.
+# Environment: CHECK_DEF, SETUP_DIR, PDK_ROOT, and optionally CHECK_MODES (mode and SDC pairs) and
+# CHECK_MUTATE, a script run on the extracted design before it is timed (tests/cases/clock_tree_bad).
+# Every finding is printed as FAIL; any finding or error exits with 1.
 
 # Limits of the specification
 set max_insertion 3.5
@@ -13,6 +13,7 @@ set corners {
     ff_n40C_1v95 rules.openrcx.sky130A.min.calibre
 }
 set modes {func constraints/func.sdc shift constraints/shift.sdc}
+if {[info exists env(CHECK_MODES)] && $env(CHECK_MODES) ne ""} { set modes $env(CHECK_MODES) }
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 set findings 0

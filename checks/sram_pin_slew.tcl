@@ -1,11 +1,12 @@
 # Slew at every SRAM input pin of the routed block, at ss in each mode, against the project's limits
 # Environment: CHECK_DEF (its extraction at ss lies beside it), SETUP_DIR, PDK_ROOT, and optionally
-# CHECK_MUTATE, a script run on the timed design (tests/cases/sram_slew_bad). Every finding is printed
-# as FAIL; any finding or error exits with 1.
+# CHECK_MODES (mode and SDC pairs) and CHECK_MUTATE, a script run on the timed design
+# (tests/cases/sram_slew_bad). Every finding is printed as FAIL; any finding or error exits with 1.
 
 source [file join [file dirname [info script]] .. flow settings sram_pins.tcl]
 
 set modes {func constraints/func.sdc shift constraints/shift.sdc}
+if {[info exists env(CHECK_MODES)] && $env(CHECK_MODES) ne ""} { set modes $env(CHECK_MODES) }
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 set findings 0

@@ -60,6 +60,9 @@ layout = FAST_STAGE=$(call fast_script,$(1)) FAST_RC=$(RC_FITTED) \
 floorplan_check = CHECK_SETTINGS="flow/compact/settings flow/fast/settings" CHECK_DEF=$(1) CHECK_STAGE=$(2) \
     QT_QPA_PLATFORM=offscreen openroad -no_splash -exit checks/floorplan_check.tcl
 STAGE_MARGINS := $(firstword $(wildcard flow/fast/settings/stage_margins.tcl) $(STAGE_MARGINS))
+FAST_MODES := func constraints/fast/func.sdc shift constraints/fast/shift.sdc
+clock_check = CHECK_MODES="$(FAST_MODES)" CHECK_DEF=$(1) $(call layout,checks/clock_tree_check.tcl,$(2))
+sram_slew_check = CHECK_MODES="$(FAST_MODES)" CHECK_DEF=$(1) $(call layout,checks/sram_pin_slew.tcl,$(2))
 
 $(foreach stage,floorplan scan power gpl stitch place cts repair grt route extract final,\
     $(eval INPUTS_$(stage) += $(FAST_FILES)))
@@ -82,3 +85,25 @@ fast-outline-check: $(R12_SRC)/design.json
 	@mkdir -p $(LOGS) $(FAST_DIR)
 	$(call run_stage,fast_outline,$(call fast_outline_write,$(FAST_DIR)/outline.tcl))
 	@cmp $(FAST_DIR)/outline.tcl $(FAST_OUTLINE) && echo "outline: $(FAST_OUTLINE) is release 1.3's"
+
+# Shift mode frees the scan flops' D pins from hold checks (constraints/fast/shift.sdc). The proof is that
+# scan_en reaches every scan flop's SCE pin through buffers and inverter pairs alone, on the routed
+# netlist; the bad case cuts one flop's SCE from the tree.
+fast_scan_enable_check = CHECK_DEF=$(FAST_FLOW_DIR)/final/$(DESIGN_TOP).def SETUP_DIR=$(SETUP_DIR) CHECK_MUTATE=$(1) \
+    openroad -no_splash -exit checks/scan_enable_check.tcl > $(2) 2>&1
+
+.PHONY: fast-scan-enable-check fast-scan-enable-check-bad
+fast-scan-enable-check: fast
+	@mkdir -p $(LOGS)
+	@if ! $(call fast_scan_enable_check,,$(LOGS)/fast_scan_enable.log); then \
+	    grep -E "^(FAIL|scan enable check)" $(LOGS)/fast_scan_enable.log; exit 1; fi
+	@grep "^scan enable check" $(LOGS)/fast_scan_enable.log
+
+fast-scan-enable-check-bad: fast
+	@mkdir -p $(LOGS)
+	@if $(call fast_scan_enable_check,tests/cases/scan_enable_bad/mutate.tcl,$(LOGS)/fast_scan_enable_bad.log); then \
+	    echo "scan enable check passed the bad case"; exit 1; fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(LOGS)/fast_scan_enable_bad.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/scan_enable_bad/expected.txt; exit $$status

@@ -30,42 +30,81 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"' _ "$@"
 }
 
+# A long sign-off run starts at once and is judged at the end, while the other steps run.
+background_signoff() {
+    local name=$1
+    shift
+    echo "== $name (in the background): signoff run $*"
+    ( start=$(date +%s)
+      if signoff run "$@" > build/ci/$name.log 2>&1 && tail -n 1 build/ci/$name.log | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
+          echo "pass $(( $(date +%s) - start ))" > build/ci/$name.status
+      else
+          echo "fail $(( $(date +%s) - start ))" > build/ci/$name.status
+      fi ) &
+    background_pids+=($!)
+    background_names+=("$name")
+}
+background_pids=()
+background_names=()
+
+# Release 1.4, the speed grade: the function checks of its sources (lock, design description, bench,
+# mutants and coverage) run beside the rest. The frozen releases' function checks are left to make
+# signoff, which runs them on every release.
+step fast_src make fast-src
+background_signoff fast_function signoff/himalia_scl_fast.toml --only lock,design,bench,mutants,coverage --out build/signoff_fast_ci
+
+# Release 1.0: the model, its vectors, the flow through global placement and the project's own checks
 step model python3 model/test_model.py
 step vectors bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases > /dev/null && ls build/ci/cases | grep -q . && for case in build/ci/cases/*; do diff -r "$case" "tests/cases/${case##*/}" || exit 1; done'
 step flow make gpl CHECKED_STAGE=stitch
-# The mutant check is left to the full sign-off: its verdict on one weight-store mutant changes from
-# run to run of the same commit (runs/r13_release.rst), so it can't gate a landing either way.
-signoff_step signoff_function signoff/himalia_scl.toml --only lock,design,bench,coverage --out build/signoff_ci
 step floorplan_check make floorplan-check floorplan-check-bad CHECKED_STAGE=stitch
 step flow_check_bad make flow-check-bad CHECKED_STAGE=stitch
 step names_check_bad make names-check-bad
 step eqcheck make eqcheck eqcheck-bad
 step xcheck make xcheck xcheck-bad
 step mutant_proof make mutant-proof mutant-proof-bad
-signoff_step signoff_early signoff/himalia_scl.toml --early build/flow/stitch/himalia_scl.def --out build/signoff_early
 
-# Release 1.1: the patched copy of the sources, its model, vectors, bench and reset check
+# Releases 1.1 and 1.2: the patched copies of the sources, their models, vectors and reset checks, and
+# the proof that LAST_TOTALS takes every image whatever IMAGE_COUNT holds
 step eco_src make eco-src
 step eco_model bash -c 'cd build/eco/src && python3 model/test_model.py'
 step eco_vectors bash -c 'rm -rf build/ci/eco_cases && (cd build/eco/src && python3 model/gen_cases.py --out ../../ci/eco_cases > /dev/null) && ls build/ci/eco_cases | grep -q . && for case in build/ci/eco_cases/*; do diff -r "$case" "build/eco/src/tests/cases/${case##*/}" || exit 1; done'
-signoff_step eco_function signoff/himalia_scl_eco.toml --only lock,design,bench,coverage --out build/signoff_eco_ci
 step eco_xcheck make eco-xcheck
-
-# Release 1.2: the patched copy of the sources, its model, vectors, bench and reset check, and the
-# proof that LAST_TOTALS takes every image whatever IMAGE_COUNT holds
 step eco12_src make eco12-src
 step eco12_model bash -c 'cd build/eco12/src && python3 model/test_model.py'
 step eco12_vectors bash -c 'rm -rf build/ci/eco12_cases && (cd build/eco12/src && python3 model/gen_cases.py --out ../../ci/eco12_cases > /dev/null) && ls build/ci/eco12_cases | grep -q . && for case in build/ci/eco12_cases/*; do diff -r "$case" "build/eco12/src/tests/cases/${case##*/}" || exit 1; done'
-signoff_step eco12_function signoff/himalia_scl_1_2.toml --only lock,design,bench,coverage --out build/signoff_eco12_ci
 step eco12_xcheck make eco12-xcheck
 step last_totals_proof make last-totals-proof last-totals-proof-bad
 
-# Release 1.3, the compact derivative: the 1.2 copy synthesized again and laid out in the 3:2 outline at
-# 60% through global placement and the scan chains, its floorplan check with its own bad case, and
-# sign-off's early checks on the stitched DEF. The rest of its flow and checks run in make signoff.
+# Release 1.3, the compact derivative, through global placement and the scan chains, with its
+# floorplan check and its own bad case
 step compact_flow make compact-gpl
 step compact_floorplan_check make compact-floorplan-check compact-floorplan-check-bad-compact CHECKED_STAGE=stitch
-signoff_step compact_early signoff/himalia_scl_compact.toml --early build/compact/flow/stitch/himalia_scl.def --out build/signoff_compact_early
+
+# Release 1.4 through global placement and the scan chains: the outline record against the 1.3 layout,
+# the floorplan check against the record with its bad case (a moved pin), the reset check of the
+# retimed RTL and sign-off's early checks on the stitched DEF
+step fast_outline_check make fast-outline-check
+step fast_flow make fast-gpl
+step fast_floorplan_check make fast-floorplan-check fast-floorplan-check-bad-fast CHECKED_STAGE=stitch
+step fast_xcheck make fast-xcheck
+signoff_step fast_early signoff/himalia_scl_fast.toml --early build/fast/flow/stitch/himalia_scl.def --out build/signoff_fast_early
+
+# The background runs
+for index in "${!background_pids[@]}"; do
+    name=${background_names[$index]}
+    wait "${background_pids[$index]}" || true
+    echo "== $name"
+    if read -r verdict seconds < build/ci/$name.status && [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+        echo "   pass ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 30 build/ci/$name.log
+        echo "   FAIL, log in build/ci/$name.log"
+    fi
+done
 
 echo
 for name in "${failures[@]}"; do

@@ -107,3 +107,102 @@ fast-scan-enable-check-bad: fast
 	    if grep -qF -- "$$expected" $(LOGS)/fast_scan_enable_bad.log; then echo "detected: $$expected"; \
 	    else echo "missed: $$expected"; status=1; fi; \
 	done < tests/cases/scan_enable_bad/expected.txt; exit $$status
+
+ifeq ($(FAST),1)
+# Bad cases of the clock-tree and SRAM pin slew checks: the compact derivative's, since the speed grade
+# keeps its tree and drivers' structure (tests/cases/clock_tree_bad_compact, sram_slew_bad_compact)
+expect_findings = status=0; while read -r expected; do \
+    if grep -qF -- "$$expected" $(1); then echo "detected: $$expected"; \
+    else echo "missed: $$expected"; status=1; fi; \
+    done < $(2); exit $$status
+
+clock-check-bad-fast: $(call stage_db,final)
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/clock_tree_bad_compact/mutate.tcl $(call clock_check,$(FINAL_DEF),$(LOGS)/clock_check_bad.log); then \
+	    echo "clock check passed the bad case"; exit 1; \
+	fi
+	@$(call expect_findings,$(LOGS)/clock_check_bad.log,tests/cases/clock_tree_bad_compact/expected.txt)
+
+sram-slew-check-bad-fast: $(call stage_db,final)
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/sram_slew_bad_compact/mutate.tcl $(call sram_slew_check,$(FINAL_DEF),$(LOGS)/sram_slew_bad.log); then \
+	    echo "SRAM pin slew check passed the bad case"; exit 1; \
+	fi
+	@$(call expect_findings,$(LOGS)/sram_slew_bad.log,tests/cases/sram_slew_bad_compact/expected.txt)
+
+# The drop-in's floorplan check must fail on its own bad case: the placed design with one pin moved.
+floorplan-check-bad-fast: $(call stage_db,$(CHECKED_STAGE))
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/floorplan_bad_fast/mutate.tcl $(call floorplan_check,$(CHECKED_DEF),placed) \
+	        > $(LOGS)/floorplan_check_bad_fast.log 2>&1; then \
+	    echo "floorplan check passed the bad case"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(LOGS)/floorplan_check_bad_fast.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/floorplan_bad_fast/expected.txt; exit $$status
+endif
+
+# Four-state reset check of the retimed RTL
+.PHONY: fast-xcheck
+fast-xcheck: $(FAST_SRC)/design.json
+	@echo "[fast-xcheck] running"
+	@RTL_FILES="$$(LC_ALL=C ls $(FAST_SRC)/rtl/*.sv)" tools/xcheck.sh $(FAST_DIR)/xcheck/xcheck.log
+
+# The 1.3 base: the views of the rebuilt compact layout must be release 1.3's (runs/r21_handoff.sha256),
+# byte for byte, the GDS aside, whose records carry the time of writing
+BASE_SUMS_1_3 := runs/r21_handoff.sha256
+.PHONY: base-check-1.3 base-check-1.3-bad
+base-check-1.3: $(R12_SRC)/design.json
+	@$(compact_make) final > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.3
+	@cd $(BUILD)/handoff_1.3 && sha256sum --strict -c $(CURDIR)/$(BASE_SUMS_1_3)
+
+# The bad case's list has one wrong checksum, which the check must find.
+base-check-1.3-bad: $(R12_SRC)/design.json
+	@$(compact_make) final > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.3 > /dev/null
+	@mkdir -p $(LOGS)
+	@sed '1s/^./0/' $(BASE_SUMS_1_3) > $(LOGS)/base_check_1_3_bad.sha256
+	@if (cd $(BUILD)/handoff_1.3 && sha256sum --strict -c $(CURDIR)/$(LOGS)/base_check_1_3_bad.sha256) \
+	        > $(LOGS)/base_check_1_3_bad.log 2>&1; then \
+	    echo "base check passed the bad case"; exit 1; \
+	fi
+	@grep -F "FAILED" $(LOGS)/base_check_1_3_bad.log
+
+# Four-state reset check of the routed netlist, as for 1.3 (scan_out left unjudged, +scan_out_free)
+FAST_XCHECK_DIR := $(FAST_DIR)/xcheck
+fast_xcheck_routed = RTL_FILES="$(CELL_REF)/verilog/primitives.v $(CELL_REF)/verilog/sky130_fd_sc_hd.v \
+    $(FAST_FLOW_DIR)/final/$(DESIGN_TOP).v" tools/xcheck.sh $(1) +define+FUNCTIONAL "+define+UNIT_DELAY=\#1" \
+    -nospecify +scan_out_free
+
+.PHONY: fast-xcheck-routed fast-xcheck-routed-bad
+fast-xcheck-routed: fast
+	@echo "[fast-xcheck-routed] running"
+	@$(call fast_xcheck_routed,$(FAST_XCHECK_DIR)/routed.log)
+
+fast-xcheck-routed-bad: fast
+	@echo "[fast-xcheck-routed-bad] running"
+	@if $(call fast_xcheck_routed,$(FAST_XCHECK_DIR)/routed_bad.log) $$(grep -v '^#' tests/cases/xcheck_bad/plusargs.txt); then \
+	    echo "four-state check passed the bad case"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	    if grep -qF -- "$$expected" $(FAST_XCHECK_DIR)/routed_bad.log; then echo "detected: $$expected"; \
+	    else echo "missed: $$expected"; status=1; fi; \
+	done < tests/cases/xcheck_bad/expected.txt; exit $$status
+
+# The speed grade keeps 1.3's power grid, so the feed points of signoff/himalia_scl_compact.power.toml
+# must be those of its routed DEF too.
+.PHONY: fast-feed-points-check
+fast-feed-points-check: fast
+	@python3 flow/compact/feed_points.py $(FAST_FLOW_DIR)/final/$(DESIGN_TOP).def > $(FAST_DIR)/power.toml
+	@cmp $(FAST_DIR)/power.toml signoff/himalia_scl_compact.power.toml && \
+	    echo "feed points: signoff/himalia_scl_compact.power.toml matches the speed grade's routed DEF"
+
+# Pictures of the speed grade: placed and routed
+.PHONY: fast-picture
+fast-picture: doc/images/placed_1_4.png doc/images/routed_1_4.png
+doc/images/placed_1_4.png: $(FAST_FLOW_DIR)/place/$(DESIGN_TOP).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/fast_placed_picture.log 2>&1
+doc/images/routed_1_4.png: $(FAST_FLOW_DIR)/final/$(DESIGN_TOP).def flow/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(LOGS)/fast_routed_picture.log 2>&1

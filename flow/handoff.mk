@@ -2,9 +2,9 @@
 
 .PHONY: handoff handoff-check handoff-check-bad
 
-# Release 1.2, the default, hands off the metal-only ECO layout at the base outline; RELEASE=1.3 the
-# compact derivative's layout (make compact), RELEASE=1.1 the image-totals ECO layout and RELEASE=1.0
-# the frozen 1.0 layout.
+# Release 1.2, the default, hands off the metal-only ECO layout at the base outline; RELEASE=1.4 the
+# speed grade's layout (make fast), RELEASE=1.3 the compact derivative's layout (make compact),
+# RELEASE=1.1 the image-totals ECO layout and RELEASE=1.0 the frozen 1.0 layout.
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 HANDOFF_FLOW := $(FLOW_DIR)
@@ -18,8 +18,19 @@ HANDOFF_DIR := $(BUILD)/handoff
 else ifeq ($(RELEASE),1.3)
 HANDOFF_FLOW := $(COMPACT_FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff_1.3
+else ifeq ($(RELEASE),1.4)
+HANDOFF_FLOW := $(FAST_FLOW_DIR)
+HANDOFF_DIR := $(BUILD)/handoff_1.4
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+endif
+# The speed grade's views come from its own constraints, with its settings read as its stages read them.
+ifeq ($(RELEASE),1.4)
+HANDOFF_FUNC_SDC := constraints/fast/func.sdc
+handoff_layout = FAST_STAGE=$(1) FAST_RC=$(FAST_RC) $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
+else
+HANDOFF_FUNC_SDC := constraints/func.sdc
+handoff_layout = $(call layout,$(1),$(2))
 endif
 HANDOFF_FINAL := $(HANDOFF_FLOW)/final
 HANDOFF_WORK := $(HANDOFF_FLOW)/handoff
@@ -46,13 +57,13 @@ $(handoff_base).gds: $(HANDOFF_FINAL)/$(DESIGN_TOP).gds flow/handoff_gds.py
 $(handoff_base).lef $(handoff_base).v $(foreach mode,$(HANDOFF_MODES),$(handoff_base)_$(mode).sdc) &: \
         $(HANDOFF_DB) flow/handoff_views.tcl $(BACKEND_COMMON)
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff_views,FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff_views.tcl,$(LOGS)/handoff_views.log))
+	$(call run_stage,handoff_views,FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) $(call handoff_layout,flow/handoff_views.tcl,$(LOGS)/handoff_views.log))
 
 # Timing views
 # Each corner is written in a session of its own, from the functional constraints without their
 # set_driving_cell lines. A driving cell on the clock ports would add its delay to every arc of the view.
 HANDOFF_SDC := $(HANDOFF_WORK)/func_views.sdc
-$(HANDOFF_SDC): constraints/func.sdc
+$(HANDOFF_SDC): $(HANDOFF_FUNC_SDC)
 	@mkdir -p $(HANDOFF_WORK)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
@@ -68,7 +79,7 @@ $(handoff_base)_$(1).lib: $(HANDOFF_DB) $(HANDOFF_SDC) flow/handoff_timing.tcl $
 	@mkdir -p $(HANDOFF_DIR)
 	$$(call run_stage,handoff_$(1),FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) SDC_FILE=$(HANDOFF_SDC) \
 	    HANDOFF_SPEF=$(HANDOFF_FINAL)/$(DESIGN_TOP).$(firstword $(subst _, ,$(1))).spef \
-	    $$(call layout,flow/handoff_timing.tcl,$(LOGS)/handoff_$(1).log))
+	    $$(call handoff_layout,flow/handoff_timing.tcl,$(LOGS)/handoff_$(1).log))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 

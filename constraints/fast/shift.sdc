@@ -25,13 +25,14 @@ set_case_analysis 1 [get_ports scan_en] ;# flops take SCD
 set_case_analysis 1 [get_ports scan_mode] ;# test mode on for the whole of scan
 
 # Scan flops' D pins
-# With SCE high every scan flop loads SCD, so nothing that reaches its D pin is captured in shift. The
-# hold checks on D between the clocks asked for delay cells on the camera FIFO's read data, which core
-# paths share at 10.0 ns, so D has no hold check in this mode. Hold stays checked on SCD and on the
-# lockup latches, and functional mode checks D within each clock. make fast-scan-enable-check proves
-# that scan_en reaches the SCE pin of every flop matched here through buffers alone.
+# With SCE high every scan flop loads SCD, so nothing that a register sends to its D pin is captured in
+# shift. The hold checks on D between the clocks asked for delay cells on the camera FIFO's read data,
+# which core paths share at 10.0 ns, so D has no hold check from registers in this mode. Hold stays
+# checked on SCD, on the lockup latches and from the ports, and functional mode checks D within each
+# clock. make fast-scan-enable-check proves that scan_en reaches the SCE pin of every flop matched here
+# through buffers and inverter pairs alone.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__s*df*"] -filter "lib_pin_name == D"]
-set_false_path -hold -to $scan_data_pins ;# D is not loaded while SCE is high
+set_false_path -hold -from [all_registers] -to $scan_data_pins ;# D is not loaded while SCE is high
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

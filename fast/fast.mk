@@ -1,6 +1,6 @@
 # Speed grade (release 1.4): the 1.2 sources retimed for clk_core at 10.0 ns, in the compact outline
 #
-# The patches in fast/rtl/ change a copy of the 1.2 patched sources (build/fast/src). make fast runs the
+# The patches in fast/patches/ change a copy of the 1.2 patched sources (build/fast/src). make fast runs the
 # base flow's rules once more in a make of its own (FAST=1), with the build in build/fast/flow, the
 # speed grade's constraints (constraints/fast/), and every stage script run by flow/fast/run.tcl, which
 # reads the compact derivative's settings and then flow/fast/settings/. A stage script is taken from
@@ -12,7 +12,7 @@ FAST_DIR ?= $(BUILD)/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_STAMPS := $(FAST_DIR)/stamps
 FAST_FLOW_DIR := $(FAST_DIR)/flow
-FAST_PATCH_DIR ?= fast/rtl
+FAST_PATCH_DIR ?= fast/patches
 FAST_PATCHES := $(sort $(wildcard $(FAST_PATCH_DIR)/*.patch))
 FAST_SDC := constraints/fast/func.sdc constraints/fast/shift.sdc
 FAST_FIT := flow/fast/settings/rc_fitted.tcl

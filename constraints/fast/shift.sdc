@@ -49,35 +49,40 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}] ;# typical-only SRAM view
 
-# Port budgets count from the mean clock arrival at the registers.
+# Port budgets count from the mean clock arrival at the registers; late budgets from the slow corner's
+# mean register and early ones from the fast corner's where the flow loads both.
 source /opt/signoff/sdc.tcl
+source constraints/fast/port_reference.tcl
 
 # Camera stream, west edge (clk_cam)
-set camera [at_mean_arrival clk_cam]
-set_input_delay {*}$camera -max 8.0 [get_ports {cam_valid cam_data[*] cam_sof cam_eol cam_image}]
-set_input_delay {*}$camera -min 0.0 [get_ports {cam_valid cam_data[*] cam_sof cam_eol cam_image}]
-set_output_delay {*}$camera -max 8.0 [get_ports cam_ready]
-set_output_delay {*}$camera -min 0.0 [get_ports cam_ready]
+set camera_late [port_reference clk_cam max]
+set camera_early [port_reference clk_cam min]
+set_input_delay {*}$camera_late -max 8.0 [get_ports {cam_valid cam_data[*] cam_sof cam_eol cam_image}]
+set_input_delay {*}$camera_early -min 0.0 [get_ports {cam_valid cam_data[*] cam_sof cam_eol cam_image}]
+set_output_delay {*}$camera_late -max 8.0 [get_ports cam_ready]
+set_output_delay {*}$camera_early -min 0.0 [get_ports cam_ready]
 
 # Flags, east edge (clk_core)
-set core [at_mean_arrival clk_core]
-set_input_delay {*}$core -max 8.0 [get_ports flag_ready]
-set_input_delay {*}$core -min 0.0 [get_ports flag_ready]
-set_output_delay {*}$core -max 8.0 [get_ports {flag_valid flag_data[*] flag_row[*] flag_image}]
-set_output_delay {*}$core -min 0.0 [get_ports {flag_valid flag_data[*] flag_row[*] flag_image}]
+set core_late [port_reference clk_core max]
+set core_early [port_reference clk_core min]
+set_input_delay {*}$core_late -max 8.0 [get_ports flag_ready]
+set_input_delay {*}$core_early -min 0.0 [get_ports flag_ready]
+set_output_delay {*}$core_late -max 8.0 [get_ports {flag_valid flag_data[*] flag_row[*] flag_image}]
+set_output_delay {*}$core_early -min 0.0 [get_ports {flag_valid flag_data[*] flag_row[*] flag_image}]
 
 # AHB-Lite, north edge (hclk)
-set bus [at_mean_arrival hclk]
-set_input_delay {*}$bus -max 8.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay {*}$bus -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay {*}$bus -max 8.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_output_delay {*}$bus -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set bus_late [port_reference hclk max]
+set bus_early [port_reference hclk min]
+set_input_delay {*}$bus_late -max 8.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$bus_early -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay {*}$bus_late -max 8.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_output_delay {*}$bus_early -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
 # Scan, south edge (clk_core)
-set_input_delay {*}$core -max 8.0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core -max 8.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_late -max 8.0 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$core_early -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay {*}$core_late -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_early -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
 # Each reset pin is sampled only by synchronizer chains, in its own domain and in the neighbouring ones,

@@ -44,5 +44,8 @@ if {![regsub $pattern $text "# (the set-up was read by flow/fast/run.tcl)" text]
     puts stderr "FLOW-ERROR: run.tcl: $::fast_stage does not read the common set-up"
     exit 1
 }
+# The shared scenes come with the speed grade's load_scenes (flow/fast/scenes.tcl) after them.
+set scenes_line {(?n)^(\s*source\s+\[file join [^\n]*scenes\.tcl\]\s*)$}
+regsub $scenes_line $text "\\1\nsource [file join $::fast_dir scenes.tcl]" text
 info script $::fast_stage
 eval $text

@@ -116,8 +116,10 @@ set others [lrange $domain_order 1 end]
 
 # Chain ends
 # At 10.0 ns the scan ports leave 1.64 ns inside the block, so each chain starts on the clk_core flop
-# nearest its scan_in pin and ends on the one nearest its scan_out pin. An end flop further than
-# scan(end_reach) from its pin is moved next to it; placement then legalizes it there.
+# nearest its scan_in pin and ends on the one nearest its scan_out pin. A chain starts on a flop
+# without a load enable where there is one, since the enable flop's scan input needs 0.08 ns more
+# setup at ss. An end flop further than scan(end_reach) from its pin is moved next to it; placement
+# then legalizes it there.
 proc pin_centre {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { fail "no port $name" }
@@ -131,10 +133,13 @@ set taken {}
 for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
     foreach port [list "$::scan(in_ports)\[$chain\]" "$::scan(out_ports)\[$chain\]"] {
         lassign [pin_centre $port] px py
+        set plain [string match "$::scan(in_ports)*" $port]
         set best ""
         foreach unit [dict get $walks $main] {
             set names [lindex $unit 1]
             if {[llength $names] != 1 || [lindex $names 0] in $taken} continue
+            set master [[[dict get $flops [lindex $names 0] inst] getMaster] getName]
+            if {$plain && ![string match *__sdfxtp_* $master]} continue
             set distance [expr {abs([dict get $flops [lindex $names 0] x] - $px) + abs([dict get $flops [lindex $names 0] y] - $py)}]
             if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $names 0]] }
         }

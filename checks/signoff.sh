@@ -1,6 +1,7 @@
 #!/bin/bash
-# The four releases to GDS, the sign-off runs of release 1.2 and of the compact derivative (release 1.3)
-# and the project's own checks; every step runs, and the summary says which failed.
+# The five releases to GDS, the sign-off runs of release 1.2, the compact derivative (release 1.3) and
+# the speed grade (release 1.4), and the project's own checks; every step runs, and the summary says
+# which failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 failures=()
@@ -36,16 +37,21 @@ step eco_flow make eco
 step eco12_flow make eco12
 # Release 1.3, the compact derivative: the 1.2 sources implemented again in a 3:2 outline at 60%
 step compact_flow make compact
+# Release 1.4, the speed grade: the 1.2 sources retimed for 10.0 ns in 1.3's outline
+step fast_flow make fast
 
-# The sign-off run only reads what the flows built, so it runs beside the checks. The 1.0 and 1.1
+# The sign-off runs only read what the flows built, so they run beside the checks. The 1.0 and 1.1
 # configurations stay runnable alone (make signoff-1.0, make signoff-1.1).
-# The two runs go side by side; each took under 15 GB of the machine's 47 GB.
-echo "== eco12_signoff: signoff run of the 1.2 configuration, in the background"
-signoff run signoff/himalia_scl_1_2.toml --out build/signoff_eco12 > build/signoff_logs/eco12_signoff.log 2>&1 &
-runs=$!
+# Each run takes about 15 GB of the machine's 47 GB, so two go side by side: the speed grade and 1.3
+# first, then 1.2 once 1.3 has finished.
+echo "== fast_signoff: signoff run of the speed grade's configuration, in the background"
+signoff run signoff/himalia_scl_fast.toml --out build/signoff_fast > build/signoff_logs/fast_signoff.log 2>&1 &
+fast_runs=$!
 echo "== compact_signoff: signoff run of the compact derivative's configuration, in the background"
-signoff run signoff/himalia_scl_compact.toml --out build/signoff_compact > build/signoff_logs/compact_signoff.log 2>&1 &
-compact_runs=$!
+( signoff run signoff/himalia_scl_compact.toml --out build/signoff_compact > build/signoff_logs/compact_signoff.log 2>&1
+  echo "== eco12_signoff: signoff run of the 1.2 configuration, in the background"
+  signoff run signoff/himalia_scl_1_2.toml --out build/signoff_eco12 > build/signoff_logs/eco12_signoff.log 2>&1 ) &
+runs=$!
 
 # Release 1.2's layout
 step eco12_scan_shift make eco12-scan-check
@@ -66,17 +72,32 @@ step compact_correlation make compact-correlation compact-correlation-bad
 step compact_feed_points make compact-feed-points-check compact-feed-points-check-bad
 step compact_handoff make handoff handoff-check handoff-check-bad RELEASE=1.3
 
+# The speed grade's layout; its floorplan check holds it to 1.3's outline record, which must be this
+# build's 1.3 layout
+step fast_outline make fast-outline-check
+step fast_floorplan make fast-floorplan-check fast-floorplan-check-bad-fast
+step fast_scan_shift make fast-scan-check fast-scan-check-bad
+step fast_scan_enable make fast-scan-enable-check fast-scan-enable-check-bad
+step fast_four_state make fast-xcheck fast-xcheck-routed fast-xcheck-routed-bad
+step fast_clock_tree make fast-clock-check fast-clock-check-bad-fast
+step fast_sram_slew make fast-sram-slew-check fast-sram-slew-check-bad-fast
+step fast_correlation make fast-correlation fast-correlation-bad
+step fast_feed_points make fast-feed-points-check
+step fast_handoff make handoff handoff-check handoff-check-bad RELEASE=1.4
+
 # The 1.0 flow's own checks, and the 1.0 and 1.1 views against their release records
 step floorplan make floorplan-check floorplan-check-bad
 step correlation make correlation correlation-bad
 step base_views make base-check base-check-bad
 step base_views_1_1 make base-check-1.1 base-check-1.1-bad
 step base_views_1_2 make base-check-1.2 base-check-1.2-bad
+step base_views_1_3 make base-check-1.3 base-check-1.3-bad
 
+wait $fast_runs
+finish_signoff fast_signoff
 wait $runs
-finish_signoff eco12_signoff
-wait $compact_runs
 finish_signoff compact_signoff
+finish_signoff eco12_signoff
 
 echo
 for name in "${failures[@]}"; do

@@ -304,3 +304,35 @@ slack, because global route's hold repair puts delay cells on a segment that
 these paths share with the camera-to-core paths. That is a flow effect that
 the stage margins do not allow for, not a wire estimate; the released layout
 passes because those endpoints are not among its 200 worst.
+
+The speed grade
+---------------
+
+The speed grade (release 1.4) keeps 1.3's outline and wire values: its
+stages read ``flow/compact/settings/rc_fitted.tcl``, since that fit holds on
+its own extraction (``flow/fast/fast.mk`` would take
+``flow/fast/settings/rc_fitted.tcl`` from ``make fast-rc-fit`` first, and no
+such file was needed). Its stage margins are stated for 10.0 ns in
+``flow/fast/settings/stage_margins.tcl``, with the same figures, since they
+follow the clock skew and the wire estimates, not the period.
+``make fast-correlation`` on the closing layout (run r23)::
+
+    endpoint slack: worst -0.116 ns at u_correction.b_east_term_sum[2]$_DFF_P_/SCD (limit 0.30 ns), 0 of 200 over, mean -0.032 ns
+    wire capacitance: estimated 750.1 pF, extracted 750.6 pF, -0.1% (limit 5%)
+    stage place, 184 functional: slack above extracted by up to +1.400 ns at u_decision.table_p0_wdata[23]$_DFFE_PP_/D, below by up to -0.800 ns (margin 0.85 ns), 2 over
+    stage repair, 184 functional: slack above extracted by up to +1.158 ns at u_decision.table_p0_wdata[3]$_DFFE_PP_/D, below by up to -0.063 ns (margin 0.70 ns), 3 over
+    stage grt, 184 functional: slack above extracted by up to +0.079 ns at u_flag_out.entry[2][65]$_DFFE_PP_/D, below by up to -0.113 ns (margin 0.25 ns), 0 over
+    stage grt, 16 scan-data: slack above extracted by up to +0.403 ns at u_weight_store.bank_p0_wdata[3][5]$_DFF_P_/SCD, below by up to -0.135 ns (margin 0.25 ns), 8 over
+    correlation check: FAILED (13 findings)
+
+The wire values hold, and the check fails on the weakness found on 1.3: the
+site table's write data registers (``u_decision.table_p0_wdata``) take a
+1.1 ns delay cell from global route's hold repair, for a short functional
+path from ``u_valley_search.write_threshold``, on the D pin that their setup
+path from ``u_regs.index`` shares, so placement and repair saw them 1.1 to
+1.4 ns better than the extracted +0.40 to +0.53 ns. The extracted hold slack
+there is +0.52 ns at ff, so the cell is larger than hold needs. The eight
+scan-data findings at global route (up to +0.403 ns against a margin of
+0.25 ns) are the scan inputs, whose hold delay the flow leaves to the final ECO
+round on purpose (``doc/plan.rst``, Release 1.4), so global route sees them
+without it. Both stay open (see the README).

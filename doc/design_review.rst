@@ -9,9 +9,10 @@ DR1 to DR11 come from the first review of the plan, R2-1 to R2-6 from the
 second, and DR12 and DR13 were found while the reset scheme was specified.
 E1 to E5 come from the review of the plan for release 1.1, the image totals
 as an ECO on the 1.0 block, MR1 to MR5 from that of release 1.2, the
-revision and the search status as a metal-only ECO on the 1.1 block, and CR1
+revision and the search status as a metal-only ECO on the 1.1 block, CR1
 to CR3 from that of release 1.3, the compact derivative (the 1.2 design laid
-out again in a 3:2 outline at 60%). The last column gives the testbench run
+out again in a 3:2 outline at 60%), and SR1 to SR5 from that of release 1.4,
+the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last column gives the testbench run
 (``+test=NAME``) or flow check that covers the finding.
 
 .. list-table::
@@ -372,3 +373,68 @@ out again in a 3:2 outline at 60%). The last column gives the testbench run
        extraction; the first routed trial used the base's values.
      - ``make compact-correlation`` on the derivative's final layout and its
        bad case, and the base checks
+   * - SR1
+     - 1.3 sends the last row's flags 23 cycles (276 ns) after the last beat.
+       A plan that allowed eight added stages gives about 31 cycles at
+       10.0 ns, 310 ns, later than the part that the grade replaces, while
+       the 40-cycle bound still passes.
+     - serious
+     - The speed grade's configuration holds ``bench_flag_latency_cycles``
+       to at most 27 (270 ns), aiming at 25, and at most two stages may be
+       added on the end-of-frame path. None was added: 23 cycles, 230 ns.
+     - the goal in ``signoff/himalia_scl_fast.toml``, judged by the fast
+       sign-off's goals check on the bench's workload run (r23)
+   * - SR2
+     - The locked limits keep ``scan_*`` at 8.0 ns outside the block in both
+       modes, which leaves 1.64 ns inside at 10.0 ns. A scan input path with
+       a 1.16 ns hold delay cell had +0.98 ns at 12.0 ns, about -1.0 ns at
+       10.0 ns, and no retiming reaches it.
+     - serious
+     - Chains start on the plain mux-D flop nearest their ``scan_in`` pin
+       and end on the flop nearest their ``scan_out`` pin, moved next to it
+       beyond 100 um. The flow times port budgets from each corner's own
+       mean register, as sign-off does, and the scan input nets take their
+       hold delay only in the final ECO round, on the extracted wires. The
+       limit stays.
+     - the fast sign-off's slack, clocks and constrained checks in
+       functional mode (r23)
+   * - SR3
+     - Shift mode times the three clocks as one 40 ns source with
+       ``clk_core`` about 1.5 ns after ``clk_cam``; hold repair put delay
+       cells of about 1.2 ns at ss on the camera FIFO's read data, which
+       core paths share. At 10.0 ns that is about 2 ns of setup, and the
+       1.3 trial at 170 um spare pitch lost its correlation check to it.
+     - serious
+     - In shift mode the scan flops' D pins have no hold check from
+       registers, since every scan flop loads SCD there; hold stays checked
+       on SCD, the lockup latches and the ports, and functional mode checks
+       D. The exception's proof is that ``scan_en`` reaches every scan
+       flop's SCE through buffers and inverter pairs.
+     - ``make fast-scan-enable-check`` and its bad case (one SCE cut from
+       the tree); the delay cells fell from 412 to 153 on the first fast
+       layout (r22); ``u_cam_fifo.rd_data`` at placement (r22) and in the
+       closing run (r23); the fast sign-off's exceptions and constrained
+       checks
+   * - SR4
+     - The compact floorplan script sizes the core from the netlist at 60%;
+       with the retiming cells it draws a larger die and moves every macro
+       and pin, and forcing the die breaks the floorplan check's 60% within
+       one point.
+     - serious
+     - The fast floorplan takes 1.3's die, core, rows, macro places and pins
+       from a record of the 1.3 layout, global placement keeps the pins, and
+       the grid comes from the same script on the same outline. The
+       floorplan check compares all of them with the record, the grid on the
+       placed design, and holds the utilization to at most 65%.
+     - ``make fast-floorplan-check`` with its bad case (``flag_ready`` moved
+       10 um), ``make fast-outline-check`` (the record equals this build's
+       1.3 layout), ``make base-check-1.3``, and the hand-off LEF of 1.4
+       against 1.3's (r24)
+   * - SR5
+     - At a bench period of exactly 10.0 ns every ``hclk`` edge falls 0.2 ns
+       after a ``clk_core`` edge for the whole run, so the AHB crossing and
+       the reset sweeps across it would see one phase only.
+     - serious
+     - The fast design description runs the bench at 9.95 ns, within the 1%
+       that sign-off allows, with the constraints at 10.0 ns.
+     - the fast sign-off's bench and gate-level runs at 9.95 ns (r23)

@@ -16,8 +16,10 @@ metal-only ECO on those spares: the revision in ``ID`` and
 one. Sign-off figures name their run. Release 1.3 is the compact derivative:
 the 1.2 design laid out again in a smaller die, with the same ports, clocks,
 registers and budgets but its own outline, pin places, power straps, clock
-tree and spare cells (see Release 1.3). A chip takes one of the two: 1.2 at
-the base outline or 1.3 at the compact one.
+tree and spare cells (see Release 1.3). Release 1.4 is the speed grade: the
+compact block with ``clk_core`` at 100 MHz, in 1.3's die, pins and power
+pins (see Release 1.4). A chip takes one of them: 1.2 at the base outline,
+or 1.3 or 1.4 at the compact one.
 
 Ports
 -----
@@ -1229,3 +1231,267 @@ For the chip, the following remain open or unchecked:
 * the pin order and every "r12 layout" figure here hold for the r12 views
   and, where Release 1.1 gives no new figure, for the 1.1 views, and must be
   taken again from the new views if the layout is built again.
+
+Release 1.4
+-----------
+
+Release 1.4 is the compact block with ``clk_core`` at 100 MHz (10.0 ns), the
+speed grade, configuration ``himalia_scl_fast``. It is a drop-in for 1.3:
+the die, core, macro places, signal pins and power pins are 1.3's to the
+database unit (the project's floorplan check holds them to a record of the
+1.3 layout), and so is its LEF view's size and pin list. The registers,
+``ID`` (0x53434C12), ports, modes, resets and the external port budgets
+are those of 1.3. ``make handoff RELEASE=1.4`` builds its views into
+``build/handoff_1.4/``.
+
+What changes at the ports is the core clock and what follows from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.3
+     - 1.4
+   * - ``clk_core``
+     - 83.3 MHz (12.0 ns)
+     - 100 MHz (10.0 ns)
+   * - ``flag_*`` and ``flag_ready``, outside the block
+     - 6.0 ns of 12.0 ns
+     - 6.0 ns of 10.0 ns
+   * - ``scan_*`` in functional mode, outside the block
+     - 8.0 ns of 12.0 ns
+     - 8.0 ns of 10.0 ns
+   * - last row's flag word after the image's last beat
+     - 23 edges, 276 ns
+     - 23 edges, 230 ns
+   * - valley search stop bound
+     - 5,000 cycles, 60 us
+     - 5,000 cycles, 50 us
+   * - crossing and reset-input bounds (``set_max_delay``)
+     - 12.0 ns
+     - 10.0 ns
+
+The camera port (6.4 ns on ``clk_cam``) and the AHB port (9.0 ns on
+``hclk``) are unchanged, as are the scan shift at 25 MHz and the reset
+lengths.
+
+Clock, power and timing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The closing run r23 (SIGNOFF PASS) and the project's checks on its layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.3 (r20)
+     - 1.4 (r23)
+   * - ``clk_core`` insertion at ss, tt, ff
+     - 2.793 to 3.345, 1.588 to 1.872, 1.077 to 1.267 ns
+     - 2.967 to 3.453, 1.646 to 1.956, 1.109 to 1.332 ns
+   * - skew at ss, tt, ff
+     - 0.552, 0.284, 0.190 ns
+     - 0.486, 0.310, 0.223 ns
+   * - worst setup at ss, worst hold at ff
+     - +0.758 ns, +0.055 ns
+     - +0.133 ns (a scan input), +0.038 ns (a scan input)
+   * - static IR, ``VDD`` and ``VSS``, each SRAM at 6 mW
+     - 0.378%, 0.358%
+     - 0.419%, 0.396%, both worst at LB0
+   * - power on the workload, tt
+     - 128.2 mW
+     - 143.4 mW
+
+The speed grade is fed as 1.3 is, at both ends of its 129 met5 straps
+(``signoff/himalia_scl_compact.power.toml``, which ``make
+fast-feed-points-check`` holds to its routed DEF). In the power check the
+nine SRAMs draw 35.4 mW together on the workload, at most 5.63 mW each.
+
+Spare cells
+^^^^^^^^^^^
+
+As in 1.3, on a 170 um grid: 57 clusters (55 on the grid, 2 for units the
+grid leaves out of reach), 513 cells, 1.1% of the 45,311 placed cells. Every unit
+has a cluster within 89 um of its cells (``u_core_sees_cam_reset``). None is
+used. The places of the tie cells are (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - cluster
+     - x
+     - y
+   * - 0
+     - 93.8
+     - 95.2
+   * - 1
+     - 945.8
+     - 92.5
+   * - 2
+     - 2645.9
+     - 97.9
+   * - 3
+     - 92.9
+     - 261.1
+   * - 4
+     - 938.9
+     - 263.8
+   * - 5
+     - 2642.2
+     - 266.6
+   * - 6
+     - 96.1
+     - 435.2
+   * - 7
+     - 946.2
+     - 437.9
+   * - 8
+     - 2649.1
+     - 437.9
+   * - 9
+     - 91.1
+     - 606.6
+   * - 10
+     - 266.3
+     - 609.3
+   * - 11
+     - 425.5
+     - 603.8
+   * - 12
+     - 602.6
+     - 601.1
+   * - 13
+     - 778.8
+     - 606.6
+   * - 14
+     - 946.7
+     - 612.0
+   * - 15
+     - 1118.7
+     - 609.3
+   * - 16
+     - 1287.5
+     - 601.1
+   * - 17
+     - 1460.5
+     - 601.1
+   * - 18
+     - 1622.4
+     - 606.6
+   * - 19
+     - 1794.9
+     - 603.8
+   * - 20
+     - 1967.9
+     - 601.1
+   * - 21
+     - 2126.6
+     - 606.6
+   * - 22
+     - 2306.9
+     - 601.1
+   * - 23
+     - 2475.3
+     - 603.8
+   * - 24
+     - 2643.6
+     - 601.1
+   * - 25
+     - 88.3
+     - 780.6
+   * - 26
+     - 1278.3
+     - 769.8
+   * - 27
+     - 1455.4
+     - 777.9
+   * - 28
+     - 1628.4
+     - 772.5
+   * - 29
+     - 1795.4
+     - 772.5
+   * - 30
+     - 1965.6
+     - 777.9
+   * - 31
+     - 2647.8
+     - 775.2
+   * - 32
+     - 91.1
+     - 943.8
+   * - 33
+     - 1280.6
+     - 946.6
+   * - 34
+     - 1458.7
+     - 946.6
+   * - 35
+     - 1627.0
+     - 949.3
+   * - 36
+     - 1800.9
+     - 946.6
+   * - 37
+     - 1961.4
+     - 943.8
+   * - 38
+     - 2648.7
+     - 941.1
+   * - 39
+     - 98.0
+     - 1115.2
+   * - 40
+     - 1285.2
+     - 1117.9
+   * - 41
+     - 1452.7
+     - 1115.2
+   * - 42
+     - 1622.9
+     - 1112.5
+   * - 43
+     - 1802.3
+     - 1109.8
+   * - 44
+     - 1966.5
+     - 1115.2
+   * - 45
+     - 2648.7
+     - 1109.8
+   * - 46
+     - 96.1
+     - 1281.1
+   * - 47
+     - 945.8
+     - 1286.6
+   * - 48
+     - 2648.2
+     - 1286.6
+   * - 49
+     - 98.0
+     - 1457.9
+   * - 50
+     - 935.2
+     - 1455.2
+   * - 51
+     - 2645.9
+     - 1452.5
+   * - 52
+     - 92.0
+     - 1621.1
+   * - 53
+     - 947.1
+     - 1623.8
+   * - 54
+     - 2649.6
+     - 1626.6
+   * - 55
+     - 1564.0
+     - 1743.5
+   * - 56
+     - 1687.3
+     - 1205.0

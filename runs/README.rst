@@ -229,3 +229,23 @@ where the sign-off column names a run.
      - 0
      - 62.0% of 4.66 mm2, 40,843 cells
      - r21_release.rst
+   * - r22
+     - 1504f99
+     - speed grade trials: the 1.3 layout at 10.0 ns, the shift-mode D-pin exception, the drop-in floorplan, spare pitches, retiming and scan-port trials
+     - +0.322 (flow)
+     - 0
+     - +0.021 (flow)
+     - 0
+     - 0
+     - 60.3% of 4.66 mm2
+     - r22_fast.rst
+   * - r23
+     - 9d1e37d
+     - speed grade closing run (--record): SIGNOFF PASS, 29 checks
+     - +0.133
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 62.3% of 4.66 mm2, 45,311 cells
+     - r23_closing.rst

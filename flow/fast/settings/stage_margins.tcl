@@ -14,7 +14,9 @@ set ::timing(stage_margin) {
 
 # Scan-data endpoints (scan flops' SCD pins and the scan_out ports) carry data only in shift. Their
 # hold and long-wire buffers are added by the repairs at global route, so they are judged from that
-# stage on.
+# stage on. The scan inputs take their hold delay only in the final ECO round (flow/fast/scenes.tcl),
+# up to two clkbuf_1 of about 0.15 ns each at ss, which global route can't see, so their margin there
+# is the estimate's 0.25 ns plus 0.30 ns.
 set ::timing(scan_stage_margin) {
-    grt    0.25
+    grt    0.55
 }

@@ -1,15 +1,18 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. It comes in two layouts of one design: **release 1.2** at
-the base outline (6.37 mm2) and **release 1.3**, the compact derivative,
-the same 1.2 design laid out again in a 3:2 outline at 60% starting
-utilization (4.75 mm2, 25% less). **Neither is signed off**: in their closing
-and release runs every check of their sign-off configurations passed except
-the mutant check, 25 of 30 mutants caught where 26 are needed. The check's
-proof of one survivor runs out of a fixed CPU limit in most runs, and the
-project's own proof (`make mutant-proof`) shows that this mutant changes no
-output (see Status).
+array controller. It comes in three layouts of one design: **release 1.4**,
+the speed grade, the compact block with `clk_core` at 100 MHz (10.0 ns);
+**release 1.3**, the compact derivative at 83.3 MHz (4.75 mm2); and
+**release 1.2** at the base outline (6.37 mm2). 1.4 is a drop-in for 1.3:
+same die, pins, power pins and registers. **Release 1.4 is signed off**: its
+closing run ended SIGNOFF PASS (runs/r23_closing.rst), and the release run's
+verdict is in Status. **1.2 and 1.3 are not signed off**: every check of
+their configurations passed except the mutant check, 25 of 30 mutants caught
+where 26 are needed, since the check's proof of one survivor runs out of a
+fixed CPU limit in most runs; the project's own proof (`make mutant-proof`)
+shows that this mutant changes no output. No release is signed off unless a
+run of its configuration gave SIGNOFF PASS.
 
 The block takes camera images of a 16 x 16 atom array over a 64-bit stream,
 scores every site with its own 5 x 5 point-spread weights, corrects each score
@@ -18,10 +21,71 @@ occupancy, state and erasure flags per site row. Per-site histograms and a
 background valley search keep the thresholds in the valley between the empty
 and occupied peaks. Tables, histograms and the totals of the last image are
 reached over AHB-Lite. The block is one flat level, `himalia_scl`, on sky130hd
-with nine SRAM macros and an 83.3 MHz core clock, with four scoring lanes
-(`NUM_LANES` = 4).
+with nine SRAM macros and four scoring lanes (`NUM_LANES` = 4).
 
-<img src="doc/images/routed_1_3.png" width="420" alt="routed block, release 1.3 (compact)"> <img src="doc/images/routed_1_2.png" width="480" alt="routed block, release 1.2">
+<img src="doc/images/routed_1_4.png" width="420" alt="routed block, release 1.4 (speed grade)"> <img src="doc/images/routed_1_2.png" width="480" alt="routed block, release 1.2">
+
+## Release 1.4: the speed grade, targets and results
+
+Release 1.4 is the 1.2 design retimed for `clk_core` at 10.0 ns and laid
+out in 1.3's outline, as the configuration `signoff/himalia_scl_fast.toml`
+(`make fast`, outputs in `build/fast/`). Function, registers (`ID` reads
+0x53434C12), ports, `clk_cam`, `hclk`, modes and every other target are
+1.3's. Its figures come from the closing run r23 on the layout of commit
+9d1e37d, which ended **SIGNOFF PASS** with all 29 checks passing
+(`runs/r23_closing.rst`); the release build is recorded in
+`runs/r24_release.rst` (see Status).
+
+| target | limit | 1.3 compact (r20, r21) | 1.4 speed grade (r23) | source |
+|---|---|---|---|---|
+| outline | drop-in for 1.3; die at most 4,752,400 um2 | 2663.40 x 1784.32 um, 4,752,358 um2 | the same; die, core, rows, macros, pins and grid as 1.3's | sign-off, project floorplan check |
+| utilization | 60% within one point (1.3), at most 65% (1.4) | 60.0% at the floorplan, 62.0% routed | 60.3% at the floorplan, 62.3% routed | project floorplan check |
+| clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns (1.3), 10.0 ns (1.4), setup slack >= 0 | +0.758 ns | +0.133 ns (`scan_in[7]` to `u_correction.b_east_term_sum[2]`); register to register +0.400 ns | sign-off; flow's extraction |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.055 ns | +0.038 ns (`scan_in[0]` to `u_weight_store.bank_p0_wdata[3][0]`) | sign-off |
+| clk_cam, hclk and port budgets, crossing bounds | as the specification's limits, bounds at one core period | met | met (slack, sdc, constrained, clocks, exceptions pass) | sign-off |
+| last site row's flags after the last beat | 40 cycles; 1.4 at most 27 (270 ns), aim 25 | 23 (276 ns) | 23 (230 ns) | bench `+test=workload`, sign-off goals |
+| clk_core insertion delay and skew, every corner and mode, all sinks with the 18 macro clock pins | 3.5 ns, 0.6 ns (aim 0.1 ns under each) | 2.79 to 3.35 ns, skew 0.552 ns | 2.97 to 3.45 ns, skew 0.486 ns at ss (0.310 tt, 0.223 ff); 9,007 sinks | project clock-tree check |
+| slew at every SRAM input pin, ss, both modes | 0.30 ns (clock pins 0.25 ns) | 0.183 data, 0.227 address, 0.143 clock | 0.195 data, 0.184 address, 0.197 clock | project SRAM pin check |
+| scan: eight chains, shift at 25 MHz | chains intact, near-equal | 9,777 bits, 0 wrong | 8 chains of 1,221 flops, 9,832 bits, 0 wrong | project scan check |
+| four-state reset check | no X at the outputs | RTL and routed netlist | RTL and routed netlist | project check |
+| spare clusters, about 1% of the cells, within 150 um of every unit | as the 1.1 plan | 35 clusters, 315 cells (0.8%) | 57 clusters, 513 cells (1.1%), 89 um at most | placement stage |
+| correlation: 200 worst endpoints within 0.3 ns, wire C within 5%, stages within margin | met | met | endpoints -0.116 ns, wire C -0.1%; **five stage-margin findings (open)** | project correlation check |
+| static IR per rail, each SRAM at 6 mW | 3% | 0.378%, 0.358% | 0.419% VDD, 0.396% VSS (SRAMs measured at most 5.63 mW) | sign-off |
+| global route | no overflow | 0 | 0 | global route stage |
+| planned size | about 38,000 placed cells | 40,843 | 45,311 (33,375 synthesized) | layout |
+| coverage | 90% of lines and branches | 99.53%, 99.47% | 99.57%, 99.01% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 15 of 20 | 26 of 30, 14 of 20 | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+
+Power on the workload at the typical corner is 143.4 mW (1.3: 128.2 mW).
+Routed wire is 3.57 m (1.3: 3.43 m).
+
+## What changed since 1.3
+
+* Seven retiming patches in `fast/patches/`, applied by make to a copy of
+  the 1.2 sources (`build/fast/src`), each naming the path that called for
+  it. No stage is added: the adders that bound the lanes' resolve, the
+  correction sums and the decision's compares are kept parallel-prefix
+  networks, the flag buffer's next values are formed without `flag_ready`,
+  the histogram queue's head and the weight store's `lane_ready` are
+  registers, and `hist_base` and `hist_shift` are copied into the units
+  that use them (`doc/plan.rst`, Release 1.4). The bench runs at 9.95 ns,
+  so that `clk_core` walks against `hclk`.
+* Constraints at 10.0 ns in `constraints/fast/`. In shift mode the scan
+  flops' D pins have no hold check from registers (what reaches D is never
+  loaded there), which removed the delay cells on the camera FIFO's read
+  data; `make fast-scan-enable-check` proves that `scan_en` reaches every
+  scan flop's SCE. With several corners loaded, the port budgets count from
+  each corner's own mean register, as in sign-off's sessions.
+* The floorplan takes 1.3's outline, pins and grid from a record of the 1.3
+  layout (`flow/fast/settings/outline.tcl`), and the floorplan check holds
+  the layout to it; chains start and end next to their scan pins, and the
+  scan inputs take their hold delay in the final ECO round. Spares on a
+  170 um grid.
+* `make handoff RELEASE=1.4` builds its views into `build/handoff_1.4/`;
+  `make base-check-1.3` holds the rebuilt 1.3 views to r21's checksums.
+* CI runs the fast sources' function checks and the flows through global
+  placement; the frozen releases' function checks run in `make signoff`.
 
 ## Release 1.3: the compact derivative, targets and results
 
@@ -226,6 +290,15 @@ outline are 1.0's (`[frozen]` in `signoff/himalia_scl_eco.toml`).
 
 Closed:
 
+* the speed grade (release 1.4): its retiming patches, constraints, drop-in
+  floorplan and flow to GDS at 10.0 ns in 1.3's outline; every check of
+  `himalia_scl_fast` passes, SIGNOFF PASS in the closing run r23 (commit
+  9d1e37d, setup +0.133 ns at 10.0 ns, hold +0.038 ns, flags 23 cycles
+  after the last beat); the project's floorplan (drop-in), scan shift,
+  scan-enable proof, four-state (RTL and routed netlist), clock-tree, SRAM
+  pin slew and feed-point checks pass on its layout, each with a bad case
+  that must fail; the review rows SR1 to SR5 (`doc/design_review.rst`);
+  its hand-off views (`make handoff RELEASE=1.4`);
 * the specification (`doc/interface.rst`), the plan with its budgets,
   floorplan, the 1.1 and 1.2 ECOs and the 1.3 compact derivative
   (`doc/plan.rst`), the review table with the 1.1 rows E1 to E5, the 1.2
@@ -254,7 +327,26 @@ Closed:
   (`doc/integration.rst`) and the correlation and stage-margin record for the
   next block (`doc/correlation.rst`).
 
-Open (it stands in `signoff/pending` with its figure):
+Open (where it is a sign-off item, it stands in `signoff/pending` with its
+figure):
+
+* Speed grade: the correlation check fails on five stage-margin findings,
+  all `u_decision.table_p0_wdata`: global route's hold repair puts a 1.1 ns
+  delay cell (more than hold needs: +0.52 ns is left at ff) on the D pin
+  that their setup path shares, so placement and repair saw them 1.1 to
+  1.4 ns better than the extracted +0.40 to +0.53 ns. The wire values hold
+  (worst endpoint -0.116 ns, wire C -0.1%) (`doc/correlation.rst`). The
+  scan inputs' margin at global route was widened to 0.55 ns with its
+  reason, since their hold delay is left to the final ECO round.
+* Speed grade: clock insertion 3.453 ns misses the aim of 0.1 ns under the
+  3.5 ns limit by 0.053 ns (skew 0.486 ns meets its aim); setup at 10.0 ns
+  has +0.133 ns on the scan inputs, whose budget inside the block is
+  1.64 ns in functional mode.
+* Speed grade: the histogram's same-site block (`candidate_blocked`) fires
+  in no bench run, so its hazard window is checked by no test of the
+  locked bench; the retiming left that window as it was. The bench builds
+  without assertions, so the RTL's own assertions are not checked by
+  sign-off.
 
 * **mutants** ('tool:' rows for every configuration, the derivative's
   `himalia_scl_compact:mutants` among them, whose draw and verdicts are
@@ -308,13 +400,14 @@ the GDS aside). Its sign-off configuration is `signoff/himalia_scl.toml`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, vector reproduction, the flow through global placement with its checks, sign-off's lock, design, bench and coverage checks, equivalence of that netlist with the RTL, the four-state reset check, the own mutant proof, sign-off's early run, for 1.1 and 1.2 the patched copy's model, vectors, sign-off function checks and reset check, the `LAST_TOTALS` proof, and the compact derivative's flow through the scan chains with its floorplan check and sign-off's early run (its later stages and checks run in `make signoff`) |
+| `make ci` | the test command: for the speed grade, sign-off's lock, design, bench, mutant and coverage checks on its sources (in the background), its flow through global placement and the scan chains, the outline record against the 1.3 layout, its floorplan check with its bad case, the four-state check of its RTL and sign-off's early run; for 1.0 the model self-tests, vector reproduction, the flow through global placement with its checks, equivalence, the four-state check and the own mutant proof; for 1.1 and 1.2 the patched copies' models, vectors and reset checks and the `LAST_TOTALS` proof; the compact derivative's flow through the scan chains with its floorplan check. The function checks of 1.0 to 1.3 run in `make signoff` |
+| `make fast` | release 1.4, the speed grade: the patched copy, synthesis at 10.0 ns, the drop-in floorplan, scan, power grid, placement with spare cells, clock tree, repair, routing, extraction, the timing ECO stage and the GDS (outputs in `build/fast/`); `make fast-TARGET` runs a flow target on it (`fast-gpl`, `fast-clock-check`, `fast-correlation` and so on) |
 | `make place`, `make final` | the 1.0 flow: synthesis, floorplan, scan, power grid and placement, then clock tree, repair, routing, fill, extraction, the timing ECO stage and the GDS (outputs in `build/flow/`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on the 1.0 database, and the GDS (outputs in `build/eco/`) |
 | `make eco12` | release 1.2: the 1.2 copy, its synthesis, the plan, the spare rewiring, the routing of the changed nets with the rest held, the splice, extraction and checks, and the GDS (outputs in `build/eco12/`) |
 | `make compact` | release 1.3, the compact derivative: the 1.2 copy synthesized again with the derivative's wire fit, its floorplan, scan, power grid, placement with spare cells, clock tree, repair, routing, extraction, the timing ECO stage and the GDS (outputs in `build/compact/`); `make compact-TARGET` runs a flow target on it (`compact-gpl`, `compact-clock-check`, `compact-correlation`, `compact-rc-fit` and so on) |
-| `make handoff` | the 1.2 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.3` builds the compact derivative's views in `build/handoff_1.3/`, and `RELEASE=1.1` and `RELEASE=1.0` the earlier ones in `build/handoff_1.1/` and `build/handoff_1.0/` |
-| `make signoff` | all four releases: each flow, the 1.2 and the derivative's sign-off runs side by side, and the project's own checks (scan shift, four-state reset, clock tree and SRAM pin slew on the 1.2 and the derivative's layouts, the derivative's floorplan, correlation and feed-point checks and hand-off views, the `LAST_TOTALS` and mutant proofs, the 1.2 hand-off views, the 1.0 floorplan and correlation checks, and the 1.0, 1.1 and 1.2 base views); `make signoff-1.0` and `make signoff-1.1` run the earlier configurations |
+| `make handoff` | the 1.2 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.4` builds the speed grade's views in `build/handoff_1.4/`, `RELEASE=1.3` the compact derivative's in `build/handoff_1.3/`, and `RELEASE=1.1` and `RELEASE=1.0` the earlier ones in `build/handoff_1.1/` and `build/handoff_1.0/` |
+| `make signoff` | all five releases: each flow, the sign-off runs of 1.4, 1.3 and 1.2 (two side by side), and the project's own checks (scan shift, four-state reset, clock tree and SRAM pin slew on the 1.2, 1.3 and 1.4 layouts, the floorplan, correlation and feed-point checks and hand-off views of 1.3 and 1.4, the scan-enable proof and outline record of 1.4, the `LAST_TOTALS` and mutant proofs, the 1.2 hand-off views, the 1.0 floorplan and correlation checks, and the 1.0, 1.1, 1.2 and 1.3 base views); `make signoff-1.0` and `make signoff-1.1` run the earlier configurations |
 
 `build/` is scratch space and may be a link to a folder outside the checkout.
 Every stage is redone when the content of its inputs changes.

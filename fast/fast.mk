@@ -206,3 +206,23 @@ doc/images/placed_1_4.png: $(FAST_FLOW_DIR)/place/$(DESIGN_TOP).def flow/picture
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/fast_placed_picture.log 2>&1
 doc/images/routed_1_4.png: $(FAST_FLOW_DIR)/final/$(DESIGN_TOP).def flow/routed_picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(LOGS)/fast_routed_picture.log 2>&1
+
+# The speed grade's LEF view must have 1.3's size and pins (checks/lef_pins.py leaves out antenna
+# figures and obstructions, which follow the routing). The bad case moves one pin of the 1.4 view.
+.PHONY: fast-lef-check fast-lef-check-bad
+fast_lef_compare = python3 checks/lef_pins.py $(BUILD)/handoff_1.3/$(DESIGN_TOP).lef > $(FAST_DIR)/lef_1_3.txt && \
+    python3 checks/lef_pins.py $(1) > $(FAST_DIR)/lef_1_4.txt && \
+    diff $(FAST_DIR)/lef_1_3.txt $(FAST_DIR)/lef_1_4.txt
+fast-lef-check:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.3 > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.4 > /dev/null
+	@$(call fast_lef_compare,$(BUILD)/handoff_1.4/$(DESIGN_TOP).lef) && \
+	    echo "LEF: release 1.4 has 1.3's size and $$(grep -c '^pin' $(FAST_DIR)/lef_1_4.txt) pins"
+
+fast-lef-check-bad:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.3 > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.4 > /dev/null
+	@sed '0,/RECT  1556.8 1783.835/s//RECT  1566.8 1783.835/' $(BUILD)/handoff_1.4/$(DESIGN_TOP).lef > $(FAST_DIR)/bad.lef
+	@if $(call fast_lef_compare,$(FAST_DIR)/bad.lef) > $(FAST_DIR)/lef_bad.log 2>&1; then \
+	    echo "LEF check passed the bad case"; exit 1; fi
+	@grep -q "pin ahb_haddr\[0\]" $(FAST_DIR)/lef_bad.log && echo "detected: pin ahb_haddr[0] differs"

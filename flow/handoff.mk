@@ -26,9 +26,11 @@ $(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
 # The speed grade's views come from its own constraints, with its settings read as its stages read them.
 ifeq ($(RELEASE),1.4)
+HANDOFF_CONSTRAINTS := constraints/fast
 HANDOFF_FUNC_SDC := constraints/fast/func.sdc
 handoff_layout = FAST_STAGE=$(1) FAST_RC=$(FAST_RC) $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
 else
+HANDOFF_CONSTRAINTS := constraints
 HANDOFF_FUNC_SDC := constraints/func.sdc
 handoff_layout = $(call layout,$(1),$(2))
 endif
@@ -87,7 +89,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 # Check of the views against each other, the RTL and the final DEF
 #
 handoff_check = $(HANDOFF_PYTHON) checks/handoff_check.py --views $(1) --top $(DESIGN_TOP) --rtl rtl/$(DESIGN_TOP).sv \
-    --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+    --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+    --constraints $(HANDOFF_CONSTRAINTS)
 
 handoff-check: $(HANDOFF_VIEWS)
 	@$(call handoff_check,$(HANDOFF_DIR))

@@ -249,3 +249,13 @@ where the sign-off column names a run.
      - 0
      - 62.3% of 4.66 mm2, 45,311 cells
      - r23_closing.rst
+   * - r24
+     - 295d64b, d4c8d9d
+     - release 1.4: make signoff (every project check but the fast correlation passes; 1.4 SIGNOFF PASS, 1.2 and 1.3 OPEN on mutants), --release SIGNOFF PASS
+     - +0.133
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 62.3% of 4.66 mm2, 45,311 cells
+     - r24_release.rst

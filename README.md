@@ -6,8 +6,9 @@ the speed grade, the compact block with `clk_core` at 100 MHz (10.0 ns);
 **release 1.3**, the compact derivative at 83.3 MHz (4.75 mm2); and
 **release 1.2** at the base outline (6.37 mm2). 1.4 is a drop-in for 1.3:
 same die, pins, power pins and registers. **Release 1.4 is signed off**: its
-closing run ended SIGNOFF PASS (runs/r23_closing.rst), and the release run's
-verdict is in Status. **1.2 and 1.3 are not signed off**: every check of
+closing run and its release run (`signoff run signoff/himalia_scl_fast.toml
+--release` from a clean checkout) both ended SIGNOFF PASS
+(`runs/r23_closing.rst`, `runs/r24_release.rst`). **1.2 and 1.3 are not signed off**: every check of
 their configurations passed except the mutant check, 25 of 30 mutants caught
 where 26 are needed, since the check's proof of one survivor runs out of a
 fixed CPU limit in most runs; the project's own proof (`make mutant-proof`)
@@ -31,10 +32,17 @@ Release 1.4 is the 1.2 design retimed for `clk_core` at 10.0 ns and laid
 out in 1.3's outline, as the configuration `signoff/himalia_scl_fast.toml`
 (`make fast`, outputs in `build/fast/`). Function, registers (`ID` reads
 0x53434C12), ports, `clk_cam`, `hclk`, modes and every other target are
-1.3's. Its figures come from the closing run r23 on the layout of commit
-9d1e37d, which ended **SIGNOFF PASS** with all 29 checks passing
-(`runs/r23_closing.rst`); the release build is recorded in
-`runs/r24_release.rst` (see Status).
+1.3's. Release 1.4 is commit d4c8d9d (tag `release-1.4`). Its figures come
+from the closing run r23 on the layout of commit 9d1e37d, which ended
+**SIGNOFF PASS** with all 29 checks passing (`runs/r23_closing.rst`). From a
+clean checkout of 295d64b beside the lock folder, with an empty build
+folder, `make signoff` rebuilt the same layout byte for byte, its 1.4
+sign-off ended SIGNOFF PASS, and `signoff run
+signoff/himalia_scl_fast.toml --release` on its results ended **SIGNOFF
+PASS** with 30 checks passing, record among them (`runs/r24_release.rst`).
+d4c8d9d only fixes the hand-off check of the 1.4 views, which that build
+failed (it compared them with the 12.0 ns constraints), and adds the LEF
+comparison with 1.3; both passed on the same build.
 
 | target | limit | 1.3 compact (r20, r21) | 1.4 speed grade (r23) | source |
 |---|---|---|---|---|
@@ -294,11 +302,16 @@ Closed:
   floorplan and flow to GDS at 10.0 ns in 1.3's outline; every check of
   `himalia_scl_fast` passes, SIGNOFF PASS in the closing run r23 (commit
   9d1e37d, setup +0.133 ns at 10.0 ns, hold +0.038 ns, flags 23 cycles
-  after the last beat); the project's floorplan (drop-in), scan shift,
+  after the last beat) and in the release run r24 (`--release`, clean
+  checkout); the project's floorplan (drop-in), scan shift,
   scan-enable proof, four-state (RTL and routed netlist), clock-tree, SRAM
   pin slew and feed-point checks pass on its layout, each with a bad case
   that must fail; the review rows SR1 to SR5 (`doc/design_review.rst`);
-  its hand-off views (`make handoff RELEASE=1.4`);
+  its hand-off views (`make handoff RELEASE=1.4`, checksums in
+  `runs/r24_handoff.sha256`), whose LEF has 1.3's size and pins; the
+  1.0 to 1.3 views rebuilt to their recorded checksums in r24;
+* CI: 27 steps in 833 s at 295d64b on a clean clone with an empty HOME,
+  beside the release build;
 * the specification (`doc/interface.rst`), the plan with its budgets,
   floorplan, the 1.1 and 1.2 ECOs and the 1.3 compact derivative
   (`doc/plan.rst`), the review table with the 1.1 rows E1 to E5, the 1.2
@@ -348,9 +361,11 @@ figure):
   without assertions, so the RTL's own assertions are not checked by
   sign-off.
 
-* **mutants** ('tool:' rows for every configuration, the derivative's
-  `himalia_scl_compact:mutants` among them, whose draw and verdicts are
-  1.2's line for line): the weight-store
+* **mutants** ('tool:' rows for the 1.0 to 1.3 configurations, the
+  derivative's `himalia_scl_compact:mutants` among them, whose draw and
+  verdicts are 1.2's line for line; tried again in r24, where the proof ran
+  out in both the 1.2 and the 1.3 run; the speed grade's own draw passes,
+  26 of 30 and 14 of 20): the weight-store
   mutant at `scl_weight_store.sv:440` changes no output, but the command's
   proof of it runs under a fixed 20 s CPU limit that patience does not raise,
   and it finished in only 4 of the 11 runs of release 1.0 (which then count

@@ -25,3 +25,7 @@ simulate_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1
 # Options of the tree builder's own for flow/clock_tree.tcl: no skew on purpose, so that timing repair
 # keeps the tree, and no tree held back to spare hold buffers.
 export CLOCK_TREE_OPTIONS := -max_skew 0 -no_tree_balance
+
+# Option of the layout tool's own for the hold repair of the stages that ::timing(hold_padding_off)
+# lists: endpoints that meet the hold margin get no padding.
+export HOLD_REPAIR_MISSED_ONLY := -hold_missed_only

@@ -21,7 +21,7 @@ repair_electrical_scenes -slew_margin $::timing(slew_margin) -cap_margin $::timi
     -max_wire_length $::place(max_wire_length)
 repair_timing -setup -skip_pin_swap -setup_margin $::timing(setup_margin)
 unset_dont_use $::cells(hold_cells)
-repair_timing -hold -hold_margin $::timing(hold_margin)
+repair_timing -hold -hold_margin $::timing(hold_margin) {*}[hold_padding grt]
 set_dont_use $::cells(hold_cells)
 detailed_placement
 global_route -end_incremental

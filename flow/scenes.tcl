@@ -100,3 +100,13 @@ proc check_timing_after_tree {stage} {
     rename ::check_setup_unfiltered ::check_setup
     if {$failed} { return -options $options $message }
 }
+
+# Options of a stage's hold repair. The stages that the settings list pad no endpoint that meets the
+# margin, with the option that the tool layer gives (HOLD_REPAIR_MISSED_ONLY).
+proc hold_padding {stage} {
+    if {$stage ni $::timing(hold_padding_off)} { return {} }
+    if {![info exists ::env(HOLD_REPAIR_MISSED_ONLY)] || $::env(HOLD_REPAIR_MISSED_ONLY) eq ""} {
+        fail "HOLD_REPAIR_MISSED_ONLY is not set"
+    }
+    return $::env(HOLD_REPAIR_MISSED_ONLY)
+}

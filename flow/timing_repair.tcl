@@ -18,7 +18,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $::timing(setup_margin)
 
 # Delay cells are free for hold repair alone.
 unset_dont_use $::cells(hold_cells)
-repair_timing -hold -hold_margin $::timing(hold_margin)
+repair_timing -hold -hold_margin $::timing(hold_margin) {*}[hold_padding repair]
 set_dont_use $::cells(hold_cells)
 
 detailed_placement

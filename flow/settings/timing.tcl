@@ -17,6 +17,10 @@ set ::timing(modes) {
 set ::timing(setup_margin) 0.0
 set ::timing(hold_margin) 0.05
 
+# Stages whose hold repair pads no endpoint that already meets the hold margin. Elsewhere the repair
+# also pads endpoints that meet it narrowly.
+set ::timing(hold_padding_off) {}
+
 # Electrical repair behind the tree
 # The margins cover the step from the estimates to the extracted wires.
 set ::timing(slew_margin) 20

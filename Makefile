@@ -172,6 +172,7 @@ include fast/fast.mk
 include flow/handoff.mk
 include checks/mutant_proof.mk
 include checks/last_totals_proof.mk
+include tests/hist_block.mk
 
 #
 # Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks

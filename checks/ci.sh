@@ -76,6 +76,9 @@ step eco12_vectors bash -c 'rm -rf build/ci/eco12_cases && (cd build/eco12/src &
 step eco12_xcheck make eco12-xcheck
 step last_totals_proof make last-totals-proof last-totals-proof-bad
 
+# The histogram's same-site block, on the 1.0 RTL and the speed grade's sources, with its bad case
+step hist_block make hist-block-test hist-block-test-bad
+
 # Release 1.3, the compact derivative, through global placement and the scan chains, with its
 # floorplan check and its own bad case
 step compact_flow make compact-gpl

@@ -85,6 +85,7 @@ step fast_correlation make fast-correlation fast-correlation-bad
 step fast_feed_points make fast-feed-points-check
 step fast_handoff make handoff handoff-check handoff-check-bad RELEASE=1.4
 step fast_lef make fast-lef-check fast-lef-check-bad
+step hist_block make hist-block-test hist-block-test-bad
 
 # The 1.0 flow's own checks, and the 1.0 and 1.1 views against their release records
 step floorplan make floorplan-check floorplan-check-bad

@@ -383,7 +383,7 @@ the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last colum
        to at most 27 (270 ns), aiming at 25, and at most two stages may be
        added on the end-of-frame path. None was added: 23 cycles, 230 ns.
      - the goal in ``signoff/himalia_scl_fast.toml``, judged by the fast
-       sign-off's goals check on the bench's workload run (r23)
+       sign-off's goals check on the bench's workload run (r25)
    * - SR2
      - The locked limits keep ``scan_*`` at 8.0 ns outside the block in both
        modes, which leaves 1.64 ns inside at 10.0 ns. A scan input path with
@@ -397,7 +397,7 @@ the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last colum
        hold delay only in the final ECO round, on the extracted wires. The
        limit stays.
      - the fast sign-off's slack, clocks and constrained checks in
-       functional mode (r23)
+       functional mode (r25)
    * - SR3
      - Shift mode times the three clocks as one 40 ns source with
        ``clk_core`` about 1.5 ns after ``clk_cam``; hold repair put delay
@@ -413,7 +413,7 @@ the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last colum
      - ``make fast-scan-enable-check`` and its bad case (one SCE cut from
        the tree); the delay cells fell from 412 to 153 on the first fast
        layout (r22); ``u_cam_fifo.rd_data`` at placement (r22) and in the
-       closing run (r23); the fast sign-off's exceptions and constrained
+       closing run (r25); the fast sign-off's exceptions and constrained
        checks
    * - SR4
      - The compact floorplan script sizes the core from the netlist at 60%;
@@ -437,4 +437,4 @@ the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last colum
      - serious
      - The fast design description runs the bench at 9.95 ns, within the 1%
        that sign-off allows, with the constraints at 10.0 ns.
-     - the fast sign-off's bench and gate-level runs at 9.95 ns (r23)
+     - the fast sign-off's bench and gate-level runs at 9.95 ns (r25)

@@ -1279,7 +1279,7 @@ lengths.
 Clock, power and timing
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The closing run r23 (SIGNOFF PASS) and the project's checks on its layout:
+The closing run r25 (SIGNOFF PASS) and the project's checks on its layout:
 
 .. list-table::
    :header-rows: 1
@@ -1287,16 +1287,16 @@ The closing run r23 (SIGNOFF PASS) and the project's checks on its layout:
 
    * - item
      - 1.3 (r20)
-     - 1.4 (r23)
+     - 1.4 (r25)
    * - ``clk_core`` insertion at ss, tt, ff
      - 2.793 to 3.345, 1.588 to 1.872, 1.077 to 1.267 ns
-     - 2.967 to 3.453, 1.646 to 1.956, 1.109 to 1.332 ns
+     - 2.967 to 3.448, 1.647 to 1.953, 1.109 to 1.330 ns
    * - skew at ss, tt, ff
      - 0.552, 0.284, 0.190 ns
-     - 0.486, 0.310, 0.223 ns
+     - 0.482, 0.306, 0.221 ns
    * - worst setup at ss, worst hold at ff
      - +0.758 ns, +0.055 ns
-     - +0.133 ns (a scan input), +0.038 ns (a scan input)
+     - +0.130 ns (a scan input), +0.044 ns (a scan input)
    * - static IR, ``VDD`` and ``VSS``, each SRAM at 6 mW
      - 0.378%, 0.358%
      - 0.419%, 0.396%, both worst at LB0
@@ -1313,7 +1313,7 @@ Spare cells
 ^^^^^^^^^^^
 
 As in 1.3, on a 170 um grid: 57 clusters (55 on the grid, 2 for units the
-grid leaves out of reach), 513 cells, 1.1% of the 45,311 placed cells. Every unit
+grid leaves out of reach), 513 cells, 1.1% of the 45,000 placed cells. Every unit
 has a cluster within 89 um of its cells (``u_core_sees_cam_reset``). None is
 used. The places of the tie cells are (um):
 

@@ -259,3 +259,13 @@ where the sign-off column names a run.
      - 0
      - 62.3% of 4.66 mm2, 45,311 cells
      - r24_release.rst
+   * - r25
+     - 9c93585
+     - speed grade, second closing run (--record) after global route's hold padding was turned off: SIGNOFF PASS, 29 checks; correlation check passes
+     - +0.130
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 62.3% of 4.66 mm2, 45,000 cells
+     - r25_closing.rst

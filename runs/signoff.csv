@@ -61,16 +61,16 @@ himalia_scl_eco,timed_endpoints,55710
 himalia_scl_eco,wire_length_um,3.04061e+06
 himalia_scl_fast,bench_cam_stall_cycles,0
 himalia_scl_fast,bench_flag_latency_cycles,23
-himalia_scl_fast,cell_area_um2,599178
+himalia_scl_fast,cell_area_um2,597507
 himalia_scl_fast,core_area_um2,4.65873e+06
 himalia_scl_fast,die_area_um2,4.75236e+06
 himalia_scl_fast,excepted_endpoints,9989
 himalia_scl_fast,exceptions,17
-himalia_scl_fast,hold_slack_ns,0.037788
+himalia_scl_fast,hold_slack_ns,0.043598
 himalia_scl_fast,max_delays_ns,10
 himalia_scl_fast,period_ns,10
-himalia_scl_fast,power_mw,143.432
-himalia_scl_fast,setup_slack_ns,0.133479
+himalia_scl_fast,power_mw,143.39
+himalia_scl_fast,setup_slack_ns,0.130242
 himalia_scl_fast,synth_cells,33366
 himalia_scl_fast,timed_endpoints,55194
-himalia_scl_fast,wire_length_um,3.56997e+06
+himalia_scl_fast,wire_length_um,3.56751e+06

@@ -5,10 +5,11 @@ array controller. It comes in three layouts of one design: **release 1.4**,
 the speed grade, the compact block with `clk_core` at 100 MHz (10.0 ns);
 **release 1.3**, the compact derivative at 83.3 MHz (4.75 mm2); and
 **release 1.2** at the base outline (6.37 mm2). 1.4 is a drop-in for 1.3:
-same die, pins, power pins and registers. **Release 1.4 is signed off**: its
-closing run and its release run (`signoff run signoff/himalia_scl_fast.toml
---release` from a clean checkout) both ended SIGNOFF PASS
-(`runs/r23_closing.rst`, `runs/r24_release.rst`). **1.2 and 1.3 are not signed off**: every check of
+same die, pins, power pins and registers. **Release 1.4 is signed off** by
+its closing run r25, which ended SIGNOFF PASS (`runs/r25_closing.rst`); its
+release run (`signoff run signoff/himalia_scl_fast.toml --release` on a
+clean checkout of the release commit) is recorded in `runs/` once made.
+**1.2 and 1.3 are not signed off**: every check of
 their configurations passed except the mutant check, 25 of 30 mutants caught
 where 26 are needed, since the check's proof of one survivor runs out of a
 fixed CPU limit in most runs; the project's own proof (`make mutant-proof`)
@@ -32,41 +33,40 @@ Release 1.4 is the 1.2 design retimed for `clk_core` at 10.0 ns and laid
 out in 1.3's outline, as the configuration `signoff/himalia_scl_fast.toml`
 (`make fast`, outputs in `build/fast/`). Function, registers (`ID` reads
 0x53434C12), ports, `clk_cam`, `hclk`, modes and every other target are
-1.3's. Release 1.4 is commit d4c8d9d (tag `release-1.4`). Its figures come
-from the closing run r23 on the layout of commit 9d1e37d, which ended
-**SIGNOFF PASS** with all 29 checks passing (`runs/r23_closing.rst`). From a
-clean checkout of 295d64b beside the lock folder, with an empty build
-folder, `make signoff` rebuilt the same layout byte for byte, its 1.4
-sign-off ended SIGNOFF PASS, and `signoff run
-signoff/himalia_scl_fast.toml --release` on its results ended **SIGNOFF
-PASS** with 30 checks passing, record among them (`runs/r24_release.rst`).
-d4c8d9d only fixes the hand-off check of the 1.4 views, which that build
-failed (it compared them with the 12.0 ns constraints), and adds the LEF
-comparison with 1.3; both passed on the same build.
+1.3's. Its figures come from the closing run r25 on the layout that `make
+fast` builds at commit 9c93585, which ended **SIGNOFF PASS** with all 29
+checks passing (`runs/r25_closing.rst`), and from the project's checks on
+that layout, which all pass. That layout replaces the first 1.4 layout
+(runs r23 and r24, commit d4c8d9d), which also ended SIGNOFF PASS but
+failed the project's correlation check: global route's hold repair had put
+a 1.1 ns delay cell before each `u_decision.table_p0_wdata` register, on a
+hold path that already met its margin. Only hold cells and their wires
+differ; die, pins, LEF view and the placement up to global route are the
+same.
 
-| target | limit | 1.3 compact (r20, r21) | 1.4 speed grade (r23) | source |
+| target | limit | 1.3 compact (r20, r21) | 1.4 speed grade (r25) | source |
 |---|---|---|---|---|
 | outline | drop-in for 1.3; die at most 4,752,400 um2 | 2663.40 x 1784.32 um, 4,752,358 um2 | the same; die, core, rows, macros, pins and grid as 1.3's | sign-off, project floorplan check |
 | utilization | 60% within one point (1.3), at most 65% (1.4) | 60.0% at the floorplan, 62.0% routed | 60.3% at the floorplan, 62.3% routed | project floorplan check |
-| clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns (1.3), 10.0 ns (1.4), setup slack >= 0 | +0.758 ns | +0.133 ns (`scan_in[7]` to `u_correction.b_east_term_sum[2]`); register to register +0.400 ns | sign-off; flow's extraction |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.055 ns | +0.038 ns (`scan_in[0]` to `u_weight_store.bank_p0_wdata[3][0]`) | sign-off |
+| clk_core at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.0 ns (1.3), 10.0 ns (1.4), setup slack >= 0 | +0.758 ns | +0.130 ns (`scan_in[7]` to `u_correction.b_east_term_sum[2]`); register to register +0.406 ns | sign-off; flow's extraction |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.055 ns | +0.044 ns (`scan_in[0]` to `u_weight_store.bank_p0_wdata[3][0]`) | sign-off |
 | clk_cam, hclk and port budgets, crossing bounds | as the specification's limits, bounds at one core period | met | met (slack, sdc, constrained, clocks, exceptions pass) | sign-off |
 | last site row's flags after the last beat | 40 cycles; 1.4 at most 27 (270 ns), aim 25 | 23 (276 ns) | 23 (230 ns) | bench `+test=workload`, sign-off goals |
-| clk_core insertion delay and skew, every corner and mode, all sinks with the 18 macro clock pins | 3.5 ns, 0.6 ns (aim 0.1 ns under each) | 2.79 to 3.35 ns, skew 0.552 ns | 2.97 to 3.45 ns, skew 0.486 ns at ss (0.310 tt, 0.223 ff); 9,007 sinks | project clock-tree check |
-| slew at every SRAM input pin, ss, both modes | 0.30 ns (clock pins 0.25 ns) | 0.183 data, 0.227 address, 0.143 clock | 0.195 data, 0.184 address, 0.197 clock | project SRAM pin check |
+| clk_core insertion delay and skew, every corner and mode, all sinks with the 18 macro clock pins | 3.5 ns, 0.6 ns (aim 0.1 ns under each) | 2.79 to 3.35 ns, skew 0.552 ns | 2.97 to 3.45 ns (3.448), skew 0.482 ns at ss (0.306 tt, 0.221 ff); 9,007 sinks | project clock-tree check |
+| slew at every SRAM input pin, ss, both modes | 0.30 ns (clock pins 0.25 ns) | 0.183 data, 0.227 address, 0.143 clock | 0.195 data, 0.190 address, 0.198 clock | project SRAM pin check |
 | scan: eight chains, shift at 25 MHz | chains intact, near-equal | 9,777 bits, 0 wrong | 8 chains of 1,221 flops, 9,832 bits, 0 wrong | project scan check |
 | four-state reset check | no X at the outputs | RTL and routed netlist | RTL and routed netlist | project check |
 | spare clusters, about 1% of the cells, within 150 um of every unit | as the 1.1 plan | 35 clusters, 315 cells (0.8%) | 57 clusters, 513 cells (1.1%), 89 um at most | placement stage |
-| correlation: 200 worst endpoints within 0.3 ns, wire C within 5%, stages within margin | met | met | endpoints -0.116 ns, wire C -0.1%; **five stage-margin findings (open)** | project correlation check |
+| correlation: 200 worst endpoints within 0.3 ns, wire C within 5%, stages within margin | met | met | passed: endpoints -0.082 ns, wire C +0.1%, stages within margin | project correlation check |
 | static IR per rail, each SRAM at 6 mW | 3% | 0.378%, 0.358% | 0.419% VDD, 0.396% VSS (SRAMs measured at most 5.63 mW) | sign-off |
 | global route | no overflow | 0 | 0 | global route stage |
-| planned size | about 38,000 placed cells | 40,843 | 45,311 (33,375 synthesized) | layout |
+| planned size | about 38,000 placed cells | 40,843 | 45,000 (33,375 synthesized) | layout |
 | coverage | 90% of lines and branches | 99.53%, 99.47% | 99.57%, 99.01% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 15 of 20 | 26 of 30, 14 of 20 | sign-off |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 
 Power on the workload at the typical corner is 143.4 mW (1.3: 128.2 mW).
-Routed wire is 3.57 m (1.3: 3.43 m).
+Routed wire is 3.57 m (1.3: 3.43 m). All figures are r25's.
 
 ## What changed since 1.3
 
@@ -90,10 +90,19 @@ Routed wire is 3.57 m (1.3: 3.43 m).
   the layout to it; chains start and end next to their scan pins, and the
   scan inputs take their hold delay in the final ECO round. Spares on a
   170 um grid.
+* Global route's hold repair pads no endpoint that already meets the hold
+  margin (`::timing(hold_padding_off)` in `flow/fast/settings/timing.tcl`);
+  the ECO round on the extracted block repairs the rest. The padding had
+  put delay cells on D pins shared with setup paths
+  (`doc/correlation.rst`, The speed grade).
 * `make handoff RELEASE=1.4` builds its views into `build/handoff_1.4/`;
   `make base-check-1.3` holds the rebuilt 1.3 views to r21's checksums.
 * CI runs the fast sources' function checks and the flows through global
   placement; the frozen releases' function checks run in `make signoff`.
+* `make hist-block-test` drives the histogram unit alone so that its
+  same-site block fires (11,819 blocked cycles, 36 behind a halving), on
+  the 1.0 RTL and the speed grade's sources, and compares all 256 sites
+  with counts from the specification; its bad case ties the block off.
 
 ## Release 1.3: the compact derivative, targets and results
 
@@ -300,16 +309,17 @@ Closed:
 
 * the speed grade (release 1.4): its retiming patches, constraints, drop-in
   floorplan and flow to GDS at 10.0 ns in 1.3's outline; every check of
-  `himalia_scl_fast` passes, SIGNOFF PASS in the closing run r23 (commit
-  9d1e37d, setup +0.133 ns at 10.0 ns, hold +0.038 ns, flags 23 cycles
-  after the last beat) and in the release run r24 (`--release`, clean
-  checkout); the project's floorplan (drop-in), scan shift,
+  `himalia_scl_fast` passes, SIGNOFF PASS in the closing run r25 (layout
+  of 9c93585, setup +0.130 ns at 10.0 ns, hold +0.044 ns, flags 23 cycles
+  after the last beat); the project's floorplan (drop-in), scan shift,
   scan-enable proof, four-state (RTL and routed netlist), clock-tree, SRAM
-  pin slew and feed-point checks pass on its layout, each with a bad case
-  that must fail; the review rows SR1 to SR5 (`doc/design_review.rst`);
-  its hand-off views (`make handoff RELEASE=1.4`, checksums in
-  `runs/r24_handoff.sha256`), whose LEF has 1.3's size and pins; the
-  1.0 to 1.3 views rebuilt to their recorded checksums in r24;
+  pin slew, correlation and feed-point checks pass on its layout, each
+  with a bad case that must fail; the review rows SR1 to SR5
+  (`doc/design_review.rst`); its hand-off views (`make handoff
+  RELEASE=1.4`), whose LEF has 1.3's size and pins; the 1.0 to 1.3 views
+  rebuilt to their recorded checksums in r24;
+* the histogram's same-site block, driven by a unit bench of its own
+  (`make hist-block-test`, with a bad case);
 * CI: 27 steps in 833 s at 295d64b on a clean clone with an empty HOME,
   beside the release build;
 * the specification (`doc/interface.rst`), the plan with its budgets,
@@ -343,28 +353,22 @@ Closed:
 Open (where it is a sign-off item, it stands in `signoff/pending` with its
 figure):
 
-* Speed grade: the correlation check fails on five stage-margin findings,
-  all `u_decision.table_p0_wdata`: global route's hold repair puts a 1.1 ns
-  delay cell (more than hold needs: +0.52 ns is left at ff) on the D pin
-  that their setup path shares, so placement and repair saw them 1.1 to
-  1.4 ns better than the extracted +0.40 to +0.53 ns. The wire values hold
-  (worst endpoint -0.116 ns, wire C -0.1%) (`doc/correlation.rst`). The
-  scan inputs' margin at global route was widened to 0.55 ns with its
-  reason, since their hold delay is left to the final ECO round.
-* Speed grade: clock insertion 3.453 ns misses the aim of 0.1 ns under the
-  3.5 ns limit by 0.053 ns (skew 0.486 ns meets its aim); setup at 10.0 ns
-  has +0.133 ns on the scan inputs, whose budget inside the block is
-  1.64 ns in functional mode.
+* Speed grade: clock insertion 3.448 ns misses the aim of 0.1 ns under the
+  3.5 ns limit by 0.048 ns (skew 0.482 ns meets its aim); setup at 10.0 ns
+  has +0.130 ns on the scan inputs, whose budget inside the block is
+  1.64 ns in functional mode. The scan inputs' stage margin at global
+  route is 0.55 ns with its reason, since their hold delay is left to the
+  final ECO round.
 * Speed grade: the histogram's same-site block (`candidate_blocked`) fires
-  in no bench run, so its hazard window is checked by no test of the
-  locked bench; the retiming left that window as it was. The bench builds
-  without assertions, so the RTL's own assertions are not checked by
-  sign-off.
+  in no run of the locked bench; only the project's unit bench (`make
+  hist-block-test`) exercises it. The locked bench builds without
+  assertions, so the RTL's own assertions are not checked by sign-off.
 
 * **mutants** ('tool:' rows for the 1.0 to 1.3 configurations, the
   derivative's `himalia_scl_compact:mutants` among them, whose draw and
   verdicts are 1.2's line for line; tried again in r24, where the proof ran
-  out in both the 1.2 and the 1.3 run; the speed grade's own draw passes,
+  out in both the 1.2 and the 1.3 run, and in r25 for 1.0 alone (`--only
+  mutants`), where it finished; the speed grade's own draw passes,
   26 of 30 and 14 of 20): the weight-store
   mutant at `scl_weight_store.sv:440` changes no output, but the command's
   proof of it runs under a fixed 20 s CPU limit that patience does not raise,
@@ -401,7 +405,9 @@ figure):
   that global route puts on a segment shared with setup paths: on the
   derivative's set-aside 170 um layout, five camera FIFO read-data endpoints
   missed the placement and repair margins that way (`runs/r19_compact.rst`,
-  `doc/correlation.rst`). The released layouts pass.
+  `doc/correlation.rst`). The released layouts pass; the speed grade's
+  global route no longer pads endpoints that meet the hold margin, which
+  was the cause on its first layout.
 
 ## Release 1.0
 
@@ -415,7 +421,7 @@ the GDS aside). Its sign-off configuration is `signoff/himalia_scl.toml`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for the speed grade, sign-off's lock, design, bench, mutant and coverage checks on its sources (in the background), its flow through global placement and the scan chains, the outline record against the 1.3 layout, its floorplan check with its bad case, the four-state check of its RTL and sign-off's early run; for 1.0 the model self-tests, vector reproduction, the flow through global placement with its checks, equivalence, the four-state check and the own mutant proof; for 1.1 and 1.2 the patched copies' models, vectors and reset checks and the `LAST_TOTALS` proof; the compact derivative's flow through the scan chains with its floorplan check. The function checks of 1.0 to 1.3 run in `make signoff` |
+| `make ci` | the test command: for the speed grade, sign-off's lock, design, bench, mutant and coverage checks on its sources (in the background), its flow through global placement and the scan chains, the outline record against the 1.3 layout, its floorplan check with its bad case, the four-state check of its RTL and sign-off's early run; for 1.0 the model self-tests, vector reproduction, the flow through global placement with its checks, equivalence, the four-state check and the own mutant proof; for 1.1 and 1.2 the patched copies' models, vectors and reset checks and the `LAST_TOTALS` proof; the histogram unit bench on the 1.0 RTL and the speed grade's sources, with its bad case; the compact derivative's flow through the scan chains with its floorplan check. The function checks of 1.0 to 1.3 run in `make signoff` |
 | `make fast` | release 1.4, the speed grade: the patched copy, synthesis at 10.0 ns, the drop-in floorplan, scan, power grid, placement with spare cells, clock tree, repair, routing, extraction, the timing ECO stage and the GDS (outputs in `build/fast/`); `make fast-TARGET` runs a flow target on it (`fast-gpl`, `fast-clock-check`, `fast-correlation` and so on) |
 | `make place`, `make final` | the 1.0 flow: synthesis, floorplan, scan, power grid and placement, then clock tree, repair, routing, fill, extraction, the timing ECO stage and the GDS (outputs in `build/flow/`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on the 1.0 database, and the GDS (outputs in `build/eco/`) |

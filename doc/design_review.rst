@@ -429,7 +429,7 @@ the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last colum
      - ``make fast-floorplan-check`` with its bad case (``flag_ready`` moved
        10 um), ``make fast-outline-check`` (the record equals this build's
        1.3 layout), ``make base-check-1.3``, and the hand-off LEF of 1.4
-       against 1.3's (r24)
+       against 1.3's (r26)
    * - SR5
      - At a bench period of exactly 10.0 ns every ``hclk`` edge falls 0.2 ns
        after a ``clk_core`` edge for the whole run, so the AHB crossing and

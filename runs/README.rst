@@ -269,3 +269,13 @@ where the sign-off column names a run.
      - 0
      - 62.3% of 4.66 mm2, 45,000 cells
      - r25_closing.rst
+   * - r26
+     - 2108178
+     - release 1.4: make signoff (every project check passes; 1.4 SIGNOFF PASS, 1.2 and 1.3 OPEN on mutants), --release SIGNOFF PASS
+     - +0.130
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 62.3% of 4.66 mm2, 45,000 cells
+     - r26_release.rst

@@ -5,10 +5,10 @@ array controller. It comes in three layouts of one design: **release 1.4**,
 the speed grade, the compact block with `clk_core` at 100 MHz (10.0 ns);
 **release 1.3**, the compact derivative at 83.3 MHz (4.75 mm2); and
 **release 1.2** at the base outline (6.37 mm2). 1.4 is a drop-in for 1.3:
-same die, pins, power pins and registers. **Release 1.4 is signed off** by
-its closing run r25, which ended SIGNOFF PASS (`runs/r25_closing.rst`); its
-release run (`signoff run signoff/himalia_scl_fast.toml --release` on a
-clean checkout of the release commit) is recorded in `runs/` once made.
+same die, pins, power pins and registers. **Release 1.4 is signed off**: its
+closing run and its release run (`signoff run signoff/himalia_scl_fast.toml
+--release` from a clean checkout) both ended SIGNOFF PASS
+(`runs/r25_closing.rst`, `runs/r26_release.rst`).
 **1.2 and 1.3 are not signed off**: every check of
 their configurations passed except the mutant check, 25 of 30 mutants caught
 where 26 are needed, since the check's proof of one survivor runs out of a
@@ -33,10 +33,16 @@ Release 1.4 is the 1.2 design retimed for `clk_core` at 10.0 ns and laid
 out in 1.3's outline, as the configuration `signoff/himalia_scl_fast.toml`
 (`make fast`, outputs in `build/fast/`). Function, registers (`ID` reads
 0x53434C12), ports, `clk_cam`, `hclk`, modes and every other target are
-1.3's. Its figures come from the closing run r25 on the layout that `make
-fast` builds at commit 9c93585, which ended **SIGNOFF PASS** with all 29
-checks passing (`runs/r25_closing.rst`), and from the project's checks on
-that layout, which all pass. That layout replaces the first 1.4 layout
+1.3's. Release 1.4 is commit 2108178 (tag `release-1.4`). Its figures come
+from the closing run r25 on the layout that `make fast` builds at commit
+9c93585, which ended **SIGNOFF PASS** with all 29 checks passing
+(`runs/r25_closing.rst`), and from the project's checks on that layout,
+which all pass. From a clean checkout of 2108178 beside the lock folder,
+with an empty build folder, `make signoff` rebuilt the same layout byte for
+byte, passed every project check, and its 1.4 sign-off ended SIGNOFF PASS;
+`signoff run signoff/himalia_scl_fast.toml --release` on its results ended
+**SIGNOFF PASS** with 30 checks passing, record among them
+(`runs/r26_release.rst`). That layout replaces the first 1.4 layout
 (runs r23 and r24, commit d4c8d9d), which also ended SIGNOFF PASS but
 failed the project's correlation check: global route's hold repair had put
 a 1.1 ns delay cell before each `u_decision.table_p0_wdata` register, on a
@@ -316,11 +322,13 @@ Closed:
   pin slew, correlation and feed-point checks pass on its layout, each
   with a bad case that must fail; the review rows SR1 to SR5
   (`doc/design_review.rst`); its hand-off views (`make handoff
-  RELEASE=1.4`), whose LEF has 1.3's size and pins; the 1.0 to 1.3 views
-  rebuilt to their recorded checksums in r24;
+  RELEASE=1.4`, checksums in `runs/r26_handoff.sha256`), whose LEF has
+  1.3's size and pins; the 1.0 to 1.3 views rebuilt to their recorded
+  checksums in r26; the release run r26 (`--release`, clean checkout)
+  ended SIGNOFF PASS;
 * the histogram's same-site block, driven by a unit bench of its own
   (`make hist-block-test`, with a bad case);
-* CI: 27 steps in 833 s at 295d64b on a clean clone with an empty HOME,
+* CI: 28 steps in 771 s at 2108178 on a clean clone with an empty HOME,
   beside the release build;
 * the specification (`doc/interface.rst`), the plan with its budgets,
   floorplan, the 1.1 and 1.2 ECOs and the 1.3 compact derivative
@@ -367,8 +375,9 @@ figure):
 * **mutants** ('tool:' rows for the 1.0 to 1.3 configurations, the
   derivative's `himalia_scl_compact:mutants` among them, whose draw and
   verdicts are 1.2's line for line; tried again in r24, where the proof ran
-  out in both the 1.2 and the 1.3 run, and in r25 for 1.0 alone (`--only
-  mutants`), where it finished; the speed grade's own draw passes,
+  out in both the 1.2 and the 1.3 run, again in both in r26 and in a 1.1
+  run of the mutant check alone, and finished in a 1.0 run of the mutant
+  check alone (r25); the speed grade's own draw passes,
   26 of 30 and 14 of 20): the weight-store
   mutant at `scl_weight_store.sv:440` changes no output, but the command's
   proof of it runs under a fixed 20 s CPU limit that patience does not raise,

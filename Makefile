@@ -173,6 +173,7 @@ include flow/handoff.mk
 include checks/mutant_proof.mk
 include checks/last_totals_proof.mk
 include tests/hist_block.mk
+include tests/valley_stop.mk
 
 #
 # Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks

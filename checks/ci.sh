@@ -79,6 +79,10 @@ step last_totals_proof make last-totals-proof last-totals-proof-bad
 # The histogram's same-site block, on the 1.0 RTL and the speed grade's sources, with its bad case
 step hist_block make hist-block-test hist-block-test-bad
 
+# The valley search's stop bound under load, valley_busy and clears in every state, on the 1.2 and
+# the speed grade's sources, with its bad cases
+step valley_stop make valley-stop-test valley-stop-test-bad
+
 # Release 1.3, the compact derivative, through global placement and the scan chains, with its
 # floorplan check and its own bad case
 step compact_flow make compact-gpl

@@ -86,6 +86,7 @@ step fast_feed_points make fast-feed-points-check
 step fast_handoff make handoff handoff-check handoff-check-bad RELEASE=1.4
 step fast_lef make fast-lef-check fast-lef-check-bad
 step hist_block make hist-block-test hist-block-test-bad
+step valley_stop make valley-stop-test valley-stop-test-bad
 
 # The 1.0 flow's own checks, and the 1.0 and 1.1 views against their release records
 step floorplan make floorplan-check floorplan-check-bad

@@ -47,8 +47,8 @@ byte, passed every project check, and its 1.4 sign-off ended SIGNOFF PASS;
 failed the project's correlation check: global route's hold repair had put
 a 1.1 ns delay cell before each `u_decision.table_p0_wdata` register, on a
 hold path that already met its margin. Only hold cells and their wires
-differ; die, pins, LEF view and the placement up to global route are the
-same.
+differ; the die, the pins, the LEF view's size and pin list, and the
+placement up to global route are the same.
 
 | target | limit | 1.3 compact (r20, r21) | 1.4 speed grade (r25) | source |
 |---|---|---|---|---|
@@ -109,6 +109,14 @@ Routed wire is 3.57 m (1.3: 3.43 m). All figures are r25's.
   same-site block fires (11,819 blocked cycles, 36 behind a halving), on
   the 1.0 RTL and the speed grade's sources, and compares all 256 sites
   with counts from the specification; its bad case ties the block off.
+* `make valley-stop-test` runs the valley search with the histogram unit
+  on the 1.2 and the speed grade's sources: `valley_busy` while enabled
+  and until the search has stopped, no search write after it falls, the
+  stop time with images at 0.183 updates a cycle (above the 0.174 that the
+  specification allows) and halvings in every fourth image (longest
+  1,344 cycles against 4,990), and a clear in each of the search's nine
+  states, NEXT among them. Its bad cases tie `valley_busy` to 0 and let it
+  fall with `valley_enable`.
 
 ## Release 1.3: the compact derivative, targets and results
 
@@ -327,7 +335,9 @@ Closed:
   checksums in r26; the release run r26 (`--release`, clean checkout)
   ended SIGNOFF PASS;
 * the histogram's same-site block, driven by a unit bench of its own
-  (`make hist-block-test`, with a bad case);
+  (`make hist-block-test`, with a bad case), and the valley search's stop,
+  `valley_busy` and clears in every state, by another (`make
+  valley-stop-test`, with two bad cases);
 * CI: 28 steps in 771 s at 2108178 on a clean clone with an empty HOME,
   beside the release build;
 * the specification (`doc/interface.rst`), the plan with its budgets,
@@ -395,11 +405,20 @@ figure):
   (`runs/r17_closing.rst`).
 * The register check leaves 14 compare points to random simulation, among
   them outputs of the new popcount (`u_regs.count_erasure[1]` to `[3]`).
-* The 1.2 bench cannot tell a `valley_busy` stuck at 0 by its two reads of
-  the site table after a clear, since the search's write lands before the
-  first poll returns (the "1 while enabled" check catches that copy); its
-  clear sweep never hits the one-cycle NEXT state; and the 5,000-cycle bound
-  after a clear was checked under light load only (`runs/r17_closing.rst`).
+* The locked 1.2 bench cannot tell a `valley_busy` stuck at 0 by its two
+  reads of the site table after a clear, since the search's write lands
+  before the first poll returns; its clear sweep never hits the one-cycle
+  NEXT state; and it checks the 5,000-cycle bound under light load only
+  (`runs/r17_closing.rst`). The project's unit bench (`make
+  valley-stop-test`) now covers the three at the unit's ports, not at the
+  chip's: the 10 cycles that it keeps for the register and AHB path are an
+  argument, not a simulation; it starts halvings and two-peak counts by
+  writing the SRAM model directly; it drives no AHB write or claim of the
+  site table; it does not check that the bins read zero after a clear; and
+  a clear that meets a search write held by the site table is not tried
+  (read from the RTL, not simulated: that write would then land a cycle
+  after the clear, which the specification neither allows nor forbids in
+  so many words).
 * Cluster 28, the spares beside the register unit, is used up by 1.2
   (`doc/integration.rst`).
 * Compact derivative: its clock tree meets the limits with little room
@@ -430,7 +449,7 @@ the GDS aside). Its sign-off configuration is `signoff/himalia_scl.toml`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for the speed grade, sign-off's lock, design, bench, mutant and coverage checks on its sources (in the background), its flow through global placement and the scan chains, the outline record against the 1.3 layout, its floorplan check with its bad case, the four-state check of its RTL and sign-off's early run; for 1.0 the model self-tests, vector reproduction, the flow through global placement with its checks, equivalence, the four-state check and the own mutant proof; for 1.1 and 1.2 the patched copies' models, vectors and reset checks and the `LAST_TOTALS` proof; the histogram unit bench on the 1.0 RTL and the speed grade's sources, with its bad case; the compact derivative's flow through the scan chains with its floorplan check. The function checks of 1.0 to 1.3 run in `make signoff` |
+| `make ci` | the test command: for the speed grade, sign-off's lock, design, bench, mutant and coverage checks on its sources (in the background), its flow through global placement and the scan chains, the outline record against the 1.3 layout, its floorplan check with its bad case, the four-state check of its RTL and sign-off's early run; for 1.0 the model self-tests, vector reproduction, the flow through global placement with its checks, equivalence, the four-state check and the own mutant proof; for 1.1 and 1.2 the patched copies' models, vectors and reset checks and the `LAST_TOTALS` proof; the histogram unit bench on the 1.0 RTL and the speed grade's sources, with its bad case; the valley search unit bench on the 1.2 and the speed grade's sources, with its bad cases; the compact derivative's flow through the scan chains with its floorplan check. The function checks of 1.0 to 1.3 run in `make signoff` |
 | `make fast` | release 1.4, the speed grade: the patched copy, synthesis at 10.0 ns, the drop-in floorplan, scan, power grid, placement with spare cells, clock tree, repair, routing, extraction, the timing ECO stage and the GDS (outputs in `build/fast/`); `make fast-TARGET` runs a flow target on it (`fast-gpl`, `fast-clock-check`, `fast-correlation` and so on) |
 | `make place`, `make final` | the 1.0 flow: synthesis, floorplan, scan, power grid and placement, then clock tree, repair, routing, fill, extraction, the timing ECO stage and the GDS (outputs in `build/flow/`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on the 1.0 database, and the GDS (outputs in `build/eco/`) |

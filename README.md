@@ -338,8 +338,9 @@ Closed:
   (`make hist-block-test`, with a bad case), and the valley search's stop,
   `valley_busy` and clears in every state, by another (`make
   valley-stop-test`, with two bad cases);
-* CI: 28 steps in 771 s at 2108178 on a clean clone with an empty HOME,
-  beside the release build;
+* CI: 29 steps in 774 s at e0393c0 on a clean clone with an empty HOME
+  (28 steps in 771 s at the release commit 2108178, beside the release
+  build);
 * the specification (`doc/interface.rst`), the plan with its budgets,
   floorplan, the 1.1 and 1.2 ECOs and the 1.3 compact derivative
   (`doc/plan.rst`), the review table with the 1.1 rows E1 to E5, the 1.2

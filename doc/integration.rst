@@ -357,16 +357,20 @@ Static IR drop was signed off with the straps fed as the chip feeds them. The
 feed points (``signoff/himalia_scl.base_power.toml``, section ``[power]``) are both ends
 of every strap, at x = 20.00 um and x = 3050.00 um, 150 points for each net.
 They sit a little inside the strap ends so that a small change of the outline
-keeps them on the straps. With every SRAM taken at 6 mW, the drop is 0.34%
+keeps them on the straps. With every SRAM taken at its own power on the
+workload plus 6 mW, about 9.3 mW each on average, the drop is 0.34%
 on ``VDD`` and 0.36% on ``VSS`` (6.45 mV), both worst at the W1 weight bank
 (``u_weight_store.u_bank1.u_macro``), against a limit of 3% from the met5
 pins (run r12). The chip's own drop down to those pins adds to it and must
 fit in the chip's share of the supply budget.
 
-The block's power on the workload run is 124 mW at the typical corner, of
-which the nine SRAMs take 83 mW (run r12). That is about 9.3 mW for each
-SRAM, more than the 6 mW that the IR analysis assumed. Both SRAM figures are
-estimates, since the SRAMs have typical views only.
+The block's power on the workload run is 124 mW at the typical corner (run
+r12). That figure holds 54.0 mW that sign-off adds for the IR check, 6.0 mW
+on each of the nine SRAMs (``[power.macro_mw]`` of the sign-off
+configuration), and no design change moves it. Of the rest, the SRAMs' own
+views give about 29 mW and the standard cells about 41 mW. The SRAM figures
+are estimates, since the SRAMs have typical views only, and the 6 mW is the
+margin that the IR check keeps over them.
 
 Scan
 ----
@@ -999,10 +1003,10 @@ x = 10.12 to 2653.28 um: 65 ``VSS`` straps at y = 24.48 + 27.2 k um (the
 last at 1765.28 um) and 64 ``VDD`` straps at y = 38.08 + 27.2 k um (the last
 at 1751.68 um). Static IR was signed off with each strap fed at both ends,
 x = 20.00 and 2643.40 um (``signoff/himalia_scl_compact.power.toml``,
-written from the routed DEF by ``flow/compact/feed_points.py``), with every
-SRAM at 6 mW: 0.378% on ``VDD`` and 0.358% on ``VSS`` (6.81 and 6.45 mV),
-both worst at LB0 (``u_line_buffer.u_ram0.u_macro``), against a limit of 3%
-(run r20).
+written from the routed DEF by ``flow/compact/feed_points.py``). With every
+SRAM at its own power on the workload plus 6 mW, the drop is 0.378% on
+``VDD`` and 0.358% on ``VSS`` (6.81 and 6.45 mV), both worst at LB0
+(``u_line_buffer.u_ram0.u_macro``), against a limit of 3% (run r20).
 
 Clock insertion delay
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1225,8 +1229,8 @@ For the chip, the following remain open or unchecked:
 
 * every figure on a path through an SRAM is an estimate, extrapolated beyond
   the input slews of the SRAM views (see SRAM timing);
-* static IR was analysed with 6 mW per SRAM, below the workload's own
-  estimate of about 9.3 mW;
+* the SRAMs' power is an estimate from their typical views, which static IR
+  covers only by the 6 mW that it adds to each SRAM;
 * the shift mode assumes no skew between the three clock pins;
 * the pin order and every "r12 layout" figure here hold for the r12 views
   and, where Release 1.1 gives no new figure, for the 1.1 views, and must be
@@ -1297,17 +1301,142 @@ The closing run r25 (SIGNOFF PASS) and the project's checks on its layout:
    * - worst setup at ss, worst hold at ff
      - +0.758 ns, +0.055 ns
      - +0.130 ns (a scan input), +0.044 ns (a scan input)
-   * - static IR, ``VDD`` and ``VSS``, each SRAM at 6 mW
+   * - static IR, ``VDD`` and ``VSS``, each SRAM at its own power plus 6 mW
      - 0.378%, 0.358%
      - 0.419%, 0.396%, both worst at LB0
    * - power on the workload, tt
      - 128.2 mW
      - 143.4 mW
+   * - of which added for the IR check, 6.0 mW on each SRAM
+     - 54.0 mW
+     - 54.0 mW
+   * - of which the SRAMs' own views
+     - 29.5 mW
+     - 35.4 mW
+   * - of which standard cells
+     - 44.7 mW
+     - 54.0 mW
 
 The speed grade is fed as 1.3 is, at both ends of its 129 met5 straps
 (``signoff/himalia_scl_compact.power.toml``, which ``make
-fast-feed-points-check`` holds to its routed DEF). In the power check the
-nine SRAMs draw 35.4 mW together on the workload, at most 5.63 mW each.
+fast-feed-points-check`` holds to its routed DEF). In 1.4 the SRAMs' own
+views give 0.55 to 5.63 mW each on the workload, and the IR check took them
+at 6.55 to 11.63 mW (run r25).
+
+Capture cycles
+^^^^^^^^^^^^^^
+
+In a capture cycle of a scan test ``scan_en`` is 0 and ``scan_mode`` is 1,
+so every scan flop loads D. Neither mode of the constraints times the hold
+paths between the clocks in that cycle. The functional mode has no hold
+check between the clocks, and the shift mode has none from registers to the
+scan flops' D pins. ``make fast-capture-hold`` reports them on the 1.4 layout
+(``build/fast/flow``, the r25 layout). It times the routed DEF at ff with the
+flow's ff extraction and the shift constraints, which drive all three clock
+ports from one 40 ns source, with ``scan_en`` at 0 and the hold checks on
+the D pins kept. A register belongs to the clock port that its clock pin
+traces back to. The report is ``build/capture_hold/fast_ff.rpt``, and
+``make fast-capture-hold CAPTURE_CORNER=ss`` gives the same at ss
+(``fast_ss.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 11 11 11 11 32
+
+   * - launch
+     - capture
+     - endpoints
+     - below 0
+     - worst hold at ff (ns)
+     - worst hold at ss (ns)
+     - worst endpoint at ff
+   * - ``clk_cam``
+     - ``clk_core``
+     - 41
+     - 41
+     - -0.613
+     - -1.330
+     - ``u_cam_fifo.u_wr_gray_sync.sync_stage1[2]``
+   * - ``hclk``
+     - ``clk_core``
+     - 60
+     - 52
+     - -0.578
+     - -1.297
+     - ``u_regs.u_req_sync.sync_stage1``
+   * - ``clk_core``
+     - ``clk_cam``
+     - 30
+     - 0
+     - +1.063
+     - +3.025
+     - ``u_cam_in.received_offset[4]``
+   * - ``clk_core``
+     - ``hclk``
+     - 34
+     - 0
+     - +0.894
+     - +2.575
+     - ``u_ahb_slave.ahb_hrdata[5]``
+   * - ``clk_cam``
+     - ``hclk``
+     - 8
+     - 0
+     - +20.429
+     - +21.302
+     - ``SCD`` pins behind the lockup latches
+   * - ``hclk``
+     - ``clk_cam``
+     - 0
+     -
+     -
+     -
+     - no path
+
+The endpoints below 0 are the same at both corners. The ``clk_core`` tree is
+the deepest of the three, so when the three pins rise together, data from
+``clk_cam`` and ``hclk`` registers reaches the ``clk_core`` registers before
+their clock does. Every bit of the camera FIFO's read data fails
+(``u_cam_fifo.rd_data``, 35 endpoints, worst -0.421 ns at ff), and so do the
+synchronizers' first stages and the AHB request fields (``u_regs.st_ahb_wdata``
+and ``u_regs.index``).
+
+The worst hold slack of a pair is the skew that it tolerates. The capturing
+clock may reach its pin that much later than the launching clock, beyond the
+0.05 ns of hold uncertainty that the constraints already take. A negative
+figure means that the capturing clock must come earlier by at least that
+much. Taking both directions of a pair gives the window in which the second
+clock's edge may reach its pin after the first one's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - pair
+     - window at ff (ns)
+     - window at ss (ns)
+     - in one capture
+   * - ``clk_core``, then ``clk_cam``
+     - +0.613 to +1.063
+     - +1.330 to +3.025
+     - no
+   * - ``clk_core``, then ``hclk``
+     - +0.578 to +0.894
+     - +1.297 to +2.575
+     - no
+   * - ``clk_cam``, then ``hclk``
+     - up to +20.429
+     - up to +21.302
+     - yes, in phase or with ``hclk`` up to 20.4 ns late
+
+So the chip's test must not pulse ``clk_core`` in the same capture as
+``clk_cam`` or ``hclk``. Neither of those pairs takes an in-phase pulse, and
+their windows at ff and ss have no offset in common, so no fixed delay
+between the pins serves either. ``clk_cam`` and ``hclk`` can be pulsed
+together, because no path runs from ``hclk`` to ``clk_cam`` and the other
+way tolerates 20.4 ns. A pattern set therefore captures with ``clk_core``
+alone, or with ``clk_cam`` and ``hclk``. The report times hold only, and
+these figures are not part of sign-off.
 
 Spare cells
 ^^^^^^^^^^^

@@ -123,3 +123,12 @@ insertion, 0.55 ns skew at ss (pass); scan shift through all eight chains
 (pass); four-state reset (pass); floorplan (pass); correlation: endpoints
 within 0.23 ns and wire capacitance -0.1% (pass), but the placement and
 repair stages exceeded their stated margins on scan-data endpoints (open).
+
+Correction
+----------
+
+The 83 mW given for the SRAMs holds the 54.0 mW (6.0 mW on each of the nine)
+that the configuration's ``[power.macro_mw]`` adds to the power figure for
+the static IR check. Of the 124 mW, the SRAMs' own typical views give about
+29 mW and the standard cells about 41 mW. The IR check took each SRAM at its
+view's power plus 6 mW.

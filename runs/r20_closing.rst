@@ -84,3 +84,12 @@ What was not checked
 DRC density (the command's own note), the SRAMs' insides (black boxes in
 DRC and LVS), glitch power, and paths through the SRAMs beyond their
 typical-only views, as for 1.2.
+
+Correction
+----------
+
+The 83.5 mW given for the SRAMs holds the 54.0 mW (6.0 mW on each SRAM) that
+``[power.macro_mw]`` adds to the power figure for the static IR check. Of
+the 128.2 mW, the SRAMs' own views give 29.5 mW and the standard cells
+44.7 mW. The IR check took each SRAM at its view's power plus 6 mW, about
+9.3 mW on average.

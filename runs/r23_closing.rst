@@ -110,3 +110,11 @@ global-route hold cell the placement and repair stages can't see
 
 Not checked here: the mutant draw is 1.4's own (the retiming patches moved
 it), so its verdicts can't be compared line by line with 1.3's.
+
+Correction
+----------
+
+The IR check took each SRAM at its view's power plus 6 mW, up to 11.63 mW,
+not at 6 mW as the table says. The 6.0 mW on each SRAM (``[power.macro_mw]``,
+54.0 mW in all) is also in the 143.4 mW, which splits into 54.0 mW added for
+the IR check, 35.4 mW from the SRAM views and 54.0 mW of standard cells.

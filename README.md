@@ -64,14 +64,17 @@ placement up to global route are the same.
 | four-state reset check | no X at the outputs | RTL and routed netlist | RTL and routed netlist | project check |
 | spare clusters, about 1% of the cells, within 150 um of every unit | as the 1.1 plan | 35 clusters, 315 cells (0.8%) | 57 clusters, 513 cells (1.1%), 89 um at most | placement stage |
 | correlation: 200 worst endpoints within 0.3 ns, wire C within 5%, stages within margin | met | met | passed: endpoints -0.082 ns, wire C +0.1%, stages within margin | project correlation check |
-| static IR per rail, each SRAM at 6 mW | 3% | 0.378%, 0.358% | 0.419% VDD, 0.396% VSS (SRAMs measured at most 5.63 mW) | sign-off |
+| static IR per rail, each SRAM at its own power plus 6 mW | 3% | 0.378%, 0.358% | 0.419% VDD, 0.396% VSS (SRAMs taken at 6.55 to 11.63 mW) | sign-off |
 | global route | no overflow | 0 | 0 | global route stage |
 | planned size | about 38,000 placed cells | 40,843 | 45,000 (33,375 synthesized) | layout |
 | coverage | 90% of lines and branches | 99.53%, 99.47% | 99.57%, 99.01% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 15 of 20 | 26 of 30, 14 of 20 | sign-off |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 
-Power on the workload at the typical corner is 143.4 mW (1.3: 128.2 mW).
+Power on the workload at the typical corner is 143.4 mW (1.3: 128.2 mW). Of
+that, 54.0 mW is the 6.0 mW that sign-off adds to each SRAM for the IR check
+(`[power.macro_mw]`), which no design change moves. The SRAMs' own views give
+35.4 mW (1.3: 29.5 mW) and the standard cells 54.0 mW (1.3: 44.7 mW).
 Routed wire is 3.57 m (1.3: 3.43 m). All figures are r25's.
 
 ## What changed since 1.3
@@ -152,7 +155,7 @@ of both runs.
 | four-state reset check | no X at the outputs after the minimum resets | RTL | RTL and the routed netlist (`make compact-xcheck`) | project check |
 | spare clusters, about 1% of the cells, within 150 um of every unit | as the 1.1 plan | 50 clusters, 450 cells | 35 clusters, 315 cells (0.8%), 140 um at most | floorplan and placement stages |
 | correlation: 200 worst endpoints within 0.3 ns, wire capacitance within 5%, stages within their margins | met | met (1.0 layout, r12) | worst +0.169 ns, -0.3%, all stages within margin | project correlation check |
-| power grid met4 and met5, static IR per rail, each SRAM at 6 mW | 3% | 0.34%, 0.36% | 0.378% VDD, 0.358% VSS | sign-off |
+| power grid met4 and met5, static IR per rail, each SRAM at its own power plus 6 mW | 3% | 0.34%, 0.36% | 0.378% VDD, 0.358% VSS | sign-off |
 | global route | no overflow | 0 | 0 (tightest 118%, in the band above LB0) | global route stage |
 | last site row's flags after the last beat | 40 clk_core cycles | 23 | 23 | bench `+test=workload` |
 | camera stalls | 0 | 0 | 0 | bench |
@@ -162,7 +165,9 @@ of both runs.
 | DRC, LVS, antennas | clean | clean | 0 DRC markers, LVS and antennas clean | sign-off |
 
 Power on the workload at the typical corner is 128.2 mW (1.2: 124.4 mW), of
-which the nine SRAMs take 83.5 mW. Routed wire is 3.43 m (1.2: 3.05 m).
+which 54.0 mW is the 6.0 mW that sign-off adds to each SRAM for the IR check,
+29.5 mW the SRAMs' own views and 44.7 mW the standard cells. Routed wire is
+3.43 m (1.2: 3.05 m).
 
 ## What changed since 1.2
 
@@ -282,7 +287,7 @@ column is release 1.0's run r12.
 | cells added by the ECO (patch 490, spares 450, repair) | at most 1,300 | | 1,175 | sign-off goals |
 | spare clusters, reach from every unit's registers | about 1% of the cells, 150 um | | 50 clusters, 450 cells (1.2%), 74 um at most | ECO stage |
 | outline | 3:2, 45% starting utilization; die at most 6,366,600 um2 | 46.3% routed | die 3083.38 x 2064.48 um (6,365,576 um2), 46.4% | sign-off |
-| power grid met4 and met5, static IR per rail, each SRAM at 6 mW | 3% | 0.36% | 0.36% | sign-off |
+| power grid met4 and met5, static IR per rail, each SRAM at its own power plus 6 mW | 3% | 0.36% | 0.36% | sign-off |
 | last site row's flags after the last beat, four lanes | 40 clk_core cycles | 23 | 23 | bench `+test=workload` |
 | camera stalls | 0 | 0 | 0 | bench `+test=workload` |
 | `LAST_TOTALS` read window at the ports | new pair from 40 clk_core edges after the grid's last pixel | | met in every run with images | bench |
@@ -292,10 +297,12 @@ column is release 1.0's run r12.
 | weight-store survivor changes no output | proved | | proved in 41 s, bad case refuted | `make mutant-proof` |
 | DRC, LVS, antennas | clean | clean | 0 DRC markers, LVS and antennas clean | sign-off |
 
-Power on the workload at the typical corner is 124.3 mW, as in 1.0, of which the
-nine SRAMs take about 83 mW (run r12). Figures on paths through the SRAMs, power and IR are
-estimates, since the kit's SRAMs have typical timing views only, and those
-views are characterised for input slews up to 0.04 ns.
+Power on the workload at the typical corner is 124.3 mW, as in 1.0. Of that,
+54.0 mW is the 6.0 mW that sign-off adds to each SRAM for the IR check, about
+29 mW the SRAMs' own views and about 41 mW the standard cells (run r12).
+Figures on paths through the SRAMs, power and IR are estimates, since the
+kit's SRAMs have typical timing views only, and those views are
+characterised for input slews up to 0.04 ns.
 
 ## What changed since 1.0
 

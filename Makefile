@@ -61,10 +61,13 @@ $(SETUP_OUT): $(STAMPS)/setup.sum
 INPUTS_synth := $(SETUP_VIEWS) $(RTL_FILES) $(SDC_FILE) $(TOOL_FILES) $(wildcard $(RC_FITTED))
 $(STAMPS)/synth.sum: $(SETUP_OUT)
 
+# A release may rewrite the netlist after synthesis (SYNTH_AFTER). A failed rewrite removes the netlist,
+# so that the next make synthesizes again.
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
 	$(call run_stage,synth,$(call synthesize,$(LOGS)/synth.log))
+	$(if $(SYNTH_AFTER),@$(SYNTH_AFTER) || { rm -f $@; exit 1; })
 	@grep -h "^cells\|^area\|^registers" $(SYNTH_DIR)/results.txt
 
 #
@@ -169,6 +172,7 @@ include eco/eco.mk
 include eco/release_1_2/release.mk
 include flow/compact/compact.mk
 include fast/fast.mk
+include fast_lp/fast_lp.mk
 include flow/handoff.mk
 include checks/mutant_proof.mk
 include checks/last_totals_proof.mk

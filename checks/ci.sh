@@ -47,11 +47,11 @@ background_signoff() {
 background_pids=()
 background_names=()
 
-# Release 1.4, the speed grade: the function checks of its sources (lock, design description, bench,
-# mutants and coverage) run beside the rest. The frozen releases' function checks are left to make
-# signoff, which runs them on every release.
-step fast_src make fast-src
-background_signoff fast_function signoff/himalia_scl_fast.toml --only lock,design,bench,mutants,coverage --out build/signoff_fast_ci
+# Release 1.5, power recovery: the function checks of its sources (lock, design description, bench,
+# mutants and coverage) run beside the rest. The earlier releases' function checks are left to make
+# signoff, which signs off 1.4 in full and keeps the others' views to their records.
+step fast_lp_src make fast-lp-src
+background_signoff fast_lp_function signoff/himalia_scl_fast_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff_fast_lp_ci
 
 # Release 1.0: the model, its vectors, the flow through global placement and the project's own checks
 step model python3 model/test_model.py
@@ -88,14 +88,14 @@ step valley_stop make valley-stop-test valley-stop-test-bad
 step compact_flow make compact-gpl
 step compact_floorplan_check make compact-floorplan-check compact-floorplan-check-bad-compact CHECKED_STAGE=stitch
 
-# Release 1.4 through global placement and the scan chains: the outline record against the 1.3 layout,
+# Release 1.5 through global placement and the scan chains: the outline record against the 1.3 layout,
 # the floorplan check against the record with its bad case (a moved pin), the reset check of the
-# retimed RTL and sign-off's early checks on the stitched DEF
+# gated RTL and sign-off's early checks on the stitched DEF
 step fast_outline_check make fast-outline-check
-step fast_flow make fast-gpl
-step fast_floorplan_check make fast-floorplan-check fast-floorplan-check-bad-fast CHECKED_STAGE=stitch
-step fast_xcheck make fast-xcheck
-signoff_step fast_early signoff/himalia_scl_fast.toml --early build/fast/flow/stitch/himalia_scl.def --out build/signoff_fast_early
+step fast_lp_flow make fast-lp-gpl
+step fast_lp_floorplan_check make fast-lp-floorplan-check fast-lp-floorplan-check-bad-fast CHECKED_STAGE=stitch
+step fast_lp_xcheck make fast-lp-xcheck
+signoff_step fast_lp_early signoff/himalia_scl_fast_lp.toml --early build/fast_lp/flow/stitch/himalia_scl.def --out build/signoff_fast_lp_early
 
 # The background runs
 for index in "${!background_pids[@]}"; do

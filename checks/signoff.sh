@@ -1,7 +1,6 @@
 #!/bin/bash
-# The five releases to GDS, the sign-off runs of release 1.2, the compact derivative (release 1.3) and
-# the speed grade (release 1.4), and the project's own checks; every step runs, and the summary says
-# which failed.
+# The six releases to GDS, the sign-off runs of the speed grade (release 1.4) and of power recovery
+# (release 1.5), and the project's own checks; every step runs, and the summary says which failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 failures=()
@@ -39,19 +38,19 @@ step eco12_flow make eco12
 step compact_flow make compact
 # Release 1.4, the speed grade: the 1.2 sources retimed for 10.0 ns in 1.3's outline
 step fast_flow make fast
+# Release 1.5, power recovery: the speed grade with its SRAM and register clocks gated
+step fast_lp_flow make fast-lp
 
-# The sign-off runs only read what the flows built, so they run beside the checks. The 1.0 and 1.1
-# configurations stay runnable alone (make signoff-1.0, make signoff-1.1).
-# Each run takes about 15 GB of the machine's 47 GB, so two go side by side: the speed grade and 1.3
-# first, then 1.2 once 1.3 has finished.
+# The sign-off runs only read what the flows built, so they run beside the checks. Each takes about
+# 15 GB of the machine's 47 GB, so 1.4 and 1.5 go side by side. The earlier releases' verdicts stand
+# from their release runs while their base checks below find their views unchanged; their
+# configurations stay runnable alone (make signoff-1.0 to signoff-1.3).
 echo "== fast_signoff: signoff run of the speed grade's configuration, in the background"
 signoff run signoff/himalia_scl_fast.toml --out build/signoff_fast > build/signoff_logs/fast_signoff.log 2>&1 &
 fast_runs=$!
-echo "== compact_signoff: signoff run of the compact derivative's configuration, in the background"
-( signoff run signoff/himalia_scl_compact.toml --out build/signoff_compact > build/signoff_logs/compact_signoff.log 2>&1
-  echo "== eco12_signoff: signoff run of the 1.2 configuration, in the background"
-  signoff run signoff/himalia_scl_1_2.toml --out build/signoff_eco12 > build/signoff_logs/eco12_signoff.log 2>&1 ) &
-runs=$!
+echo "== fast_lp_signoff: signoff run of the power-recovery configuration, in the background"
+signoff run signoff/himalia_scl_fast_lp.toml --out build/signoff_fast_lp > build/signoff_logs/fast_lp_signoff.log 2>&1 &
+lp_runs=$!
 
 # Release 1.2's layout
 step eco12_scan_shift make eco12-scan-check
@@ -85,6 +84,20 @@ step fast_correlation make fast-correlation fast-correlation-bad
 step fast_feed_points make fast-feed-points-check
 step fast_handoff make handoff handoff-check handoff-check-bad RELEASE=1.4
 step fast_lef make fast-lef-check fast-lef-check-bad
+
+# Release 1.5's layout, against the same outline record
+step fast_lp_floorplan make fast-lp-floorplan-check fast-lp-floorplan-check-bad-fast
+step fast_lp_scan_shift make fast-lp-scan-check fast-lp-scan-check-bad
+step fast_lp_scan_enable make fast-lp-scan-enable-check fast-lp-scan-enable-check-bad
+step fast_lp_four_state make fast-lp-xcheck fast-lp-xcheck-routed fast-lp-xcheck-routed-bad
+step fast_lp_clock_tree make fast-lp-clock-check fast-lp-clock-check-bad-fast
+step fast_lp_sram_slew make fast-lp-sram-slew-check fast-lp-sram-slew-check-bad-fast
+step fast_lp_correlation make fast-lp-correlation fast-lp-correlation-bad
+step fast_lp_feed_points make fast-lp-feed-points-check
+step fast_lp_handoff make handoff handoff-check handoff-check-bad RELEASE=1.5
+step fast_lp_lef make fast-lp-lef-check
+step capture_hold make fast-capture-hold fast-lp-capture-hold
+step sram_duty make sram-duty fast-lp-sram-duty sram-duty-bad
 step hist_block make hist-block-test hist-block-test-bad
 step valley_stop make valley-stop-test valley-stop-test-bad
 
@@ -95,12 +108,13 @@ step base_views make base-check base-check-bad
 step base_views_1_1 make base-check-1.1 base-check-1.1-bad
 step base_views_1_2 make base-check-1.2 base-check-1.2-bad
 step base_views_1_3 make base-check-1.3 base-check-1.3-bad
+step base_views_1_4 make base-check-1.4 base-check-1.4-bad
 
 wait $fast_runs
 finish_signoff fast_signoff
-wait $runs
-finish_signoff compact_signoff
-finish_signoff eco12_signoff
+wait $lp_runs
+finish_signoff fast_lp_signoff
+step fast_lp_power make power-breakdown POWER_RUN=build/signoff_fast_lp POWER_CONFIG=signoff/himalia_scl_fast_lp.toml
 
 echo
 for name in "${failures[@]}"; do

@@ -2,9 +2,10 @@
 
 .PHONY: handoff handoff-check handoff-check-bad
 
-# Release 1.2, the default, hands off the metal-only ECO layout at the base outline; RELEASE=1.4 the
-# speed grade's layout (make fast), RELEASE=1.3 the compact derivative's layout (make compact),
-# RELEASE=1.1 the image-totals ECO layout and RELEASE=1.0 the frozen 1.0 layout.
+# Release 1.2, the default, hands off the metal-only ECO layout at the base outline; RELEASE=1.5 the
+# power-recovery layout (make fast-lp), RELEASE=1.4 the speed grade's layout (make fast), RELEASE=1.3
+# the compact derivative's layout (make compact), RELEASE=1.1 the image-totals ECO layout and
+# RELEASE=1.0 the frozen 1.0 layout.
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 HANDOFF_FLOW := $(FLOW_DIR)
@@ -21,14 +22,22 @@ HANDOFF_DIR := $(BUILD)/handoff_1.3
 else ifeq ($(RELEASE),1.4)
 HANDOFF_FLOW := $(FAST_FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff_1.4
+else ifeq ($(RELEASE),1.5)
+HANDOFF_FLOW := $(LP_FLOW_DIR)
+HANDOFF_DIR := $(BUILD)/handoff_1.5
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
 endif
 # The speed grade's views come from its own constraints, with its settings read as its stages read them.
 ifeq ($(RELEASE),1.4)
 HANDOFF_CONSTRAINTS := constraints/fast
 HANDOFF_FUNC_SDC := constraints/fast/func.sdc
 handoff_layout = FAST_STAGE=$(1) FAST_RC=$(FAST_RC) $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
+else ifeq ($(RELEASE),1.5)
+HANDOFF_CONSTRAINTS := constraints/fast
+HANDOFF_FUNC_SDC := constraints/fast/func.sdc
+handoff_layout = FAST_STAGE=$(1) FAST_RC=$(FAST_RC) FAST_LP_SETTINGS=flow/fast_lp/settings \
+    $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
 else
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_FUNC_SDC := constraints/func.sdc

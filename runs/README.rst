@@ -279,3 +279,13 @@ where the sign-off column names a run.
      - 0
      - 62.3% of 4.66 mm2, 45,000 cells
      - r26_release.rst
+   * - r27
+     - e194028
+     - power of the speed grade by class, unit and SRAM duty; SRAM clock gates (power 100.1 mW by ``--only power`` on the trial layout); register gating trials to the tree stage, not adopted; mutants on the 1.5 sources
+     - +0.069 (flow)
+     - 0
+     - +0.061 (flow)
+     - 0
+     - 0
+     - 
+     - r27_power.rst

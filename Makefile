@@ -180,6 +180,7 @@ include tests/hist_block.mk
 include tests/valley_stop.mk
 include tests/sram_duty.mk
 include flow/capture_hold.mk
+include flow/gate_enable.mk
 
 #
 # Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks

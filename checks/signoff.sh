@@ -97,6 +97,7 @@ step fast_lp_feed_points make fast-lp-feed-points-check
 step fast_lp_handoff make handoff handoff-check handoff-check-bad RELEASE=1.5
 step fast_lp_lef make fast-lp-lef-check
 step capture_hold make fast-capture-hold fast-lp-capture-hold
+step gate_enables make fast-gate-enables fast-lp-gate-enables
 step sram_duty make sram-duty fast-lp-sram-duty sram-duty-bad
 step hist_block make hist-block-test hist-block-test-bad
 step valley_stop make valley-stop-test valley-stop-test-bad

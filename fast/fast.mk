@@ -170,26 +170,6 @@ base-check-1.3-bad: $(R12_SRC)/design.json
 	fi
 	@grep -F "FAILED" $(LOGS)/base_check_1_3_bad.log
 
-# The 1.4 base: the views of the rebuilt speed grade must be release 1.4's (runs/r26_handoff.sha256),
-# the GDS aside, as for 1.3
-BASE_SUMS_1_4 := runs/r26_handoff.sha256
-.PHONY: base-check-1.4 base-check-1.4-bad
-base-check-1.4: $(FAST_SRC)/design.json
-	@$(fast_make) final > /dev/null
-	@$(MAKE) --no-print-directory handoff RELEASE=1.4
-	@cd $(BUILD)/handoff_1.4 && sha256sum --strict -c $(CURDIR)/$(BASE_SUMS_1_4)
-
-base-check-1.4-bad: $(FAST_SRC)/design.json
-	@$(fast_make) final > /dev/null
-	@$(MAKE) --no-print-directory handoff RELEASE=1.4 > /dev/null
-	@mkdir -p $(LOGS)
-	@sed '1s/^./0/' $(BASE_SUMS_1_4) > $(LOGS)/base_check_1_4_bad.sha256
-	@if (cd $(BUILD)/handoff_1.4 && sha256sum --strict -c $(CURDIR)/$(LOGS)/base_check_1_4_bad.sha256) \
-	        > $(LOGS)/base_check_1_4_bad.log 2>&1; then \
-	    echo "base check passed the bad case"; exit 1; \
-	fi
-	@grep -F "FAILED" $(LOGS)/base_check_1_4_bad.log
-
 # Four-state reset check of the routed netlist, as for 1.3 (scan_out left unjudged, +scan_out_free)
 FAST_XCHECK_DIR := $(FAST_DIR)/xcheck
 fast_xcheck_routed = RTL_FILES="$(CELL_REF)/verilog/primitives.v $(CELL_REF)/verilog/sky130_fd_sc_hd.v \

@@ -42,37 +42,6 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
-# Register clock gates
-# Only the register groups that CLOCK_GATING_GROUPS lists get gates, and a pattern behind "!" takes
-# registers out again; without the file nothing is gated. The gates' test enable comes out tied low and
-# is rewired to scan_mode after synthesis.
-if {[info exists env(CLOCK_GATING_GROUPS)] && $env(CLOCK_GATING_GROUPS) ne ""} {
-    set file [open $env(CLOCK_GATING_GROUPS)]
-    set groups {}
-    set except {}
-    foreach line [split [read $file] \n] {
-        set pattern [string trim [lindex [split $line #] 0]]
-        if {[string index $pattern 0] eq "!"} {
-            lappend except [string trim [string range $pattern 1 end]]
-        } elseif {$pattern ne ""} {
-            lappend groups $pattern
-        }
-    }
-    close $file
-    if {![llength $groups]} {
-        puts stderr "synth.tcl: no register group in $env(CLOCK_GATING_GROUPS)"
-        exit 1
-    }
-    # Without -max_bits each enable's registers are split by the gate's drive, some 16 to a gate, and
-    # every gate gets a feed of its own in layout, whose tree step copies a gate for each 250 registers
-    # anyway. Sets under 16 bits don't pay for a feed.
-    set options [list -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 16 -max_bits 256]
-    if {[llength $except]} { lappend options -except $except }
-    set_clock_gating {*}$options {*}$groups
-    puts "synth.tcl: clock gating on [llength $groups] register groups of $env(CLOCK_GATING_GROUPS),\
-        [llength $except] patterns left out"
-}
-
 # Bits of unpacked arrays take the names that Yosys with slang gives them (-arrays bits), so that the
 # sign-off reader pairs the registers of multi-dimensional arrays such as the weight store's by name.
 read_rtl -top $top -arrays bits {*}$env(RTL_FILES)

@@ -25,10 +25,6 @@ simulate_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1
 # $(call simulate,FILELIST,TOP,SEED,LOG): an RTL bench in four states; exits non-zero on $error or $fatal
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
-# $(call simulate_zero_start,FILELIST,TOP,SEED,LOG): as simulate, with every register starting at 0, for
-# activity counts on a bench whose memory models hold X until written
-simulate_zero_start = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --x-initial 0 > $(4) 2>&1
-
 # Options of the tree builder's own for flow/clock_tree.tcl: no skew on purpose, so that timing repair
 # keeps the tree, and no tree held back to spare hold buffers.
 export CLOCK_TREE_OPTIONS := -max_skew 0 -no_tree_balance

@@ -183,14 +183,8 @@ base-check-1.2-bad:
 	@grep -F "FAILED" $(LOGS)/base_check_1_2_bad.log
 
 # Sign-off of the earlier releases on their own
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.0 signoff-1.1
 signoff-1.0: signoff-full
 
 signoff-1.1: $(ECO_GDS)
 	signoff run signoff/himalia_scl_eco.toml --out $(BUILD)/signoff_eco
-
-signoff-1.2: $(R12_GDS)
-	signoff run signoff/himalia_scl_1_2.toml --out $(BUILD)/signoff_eco12
-
-signoff-1.3: compact
-	signoff run signoff/himalia_scl_compact.toml --out $(BUILD)/signoff_compact

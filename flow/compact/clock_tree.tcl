@@ -13,13 +13,6 @@ set_routing_layers -signal $::place(min_layer)-$::place(max_layer) -clock $::rou
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::place(tie_padding) -right $::place(tie_padding)
 
 proc is_gate {inst} { string match *__sdlclkp_* [[$inst getMaster] getName] }
-proc is_leaf_gate {inst} {
-    if {![is_gate $inst]} { return 0 }
-    foreach pattern $::clock(leaf_gates) {
-        if {[string match $pattern [$inst getName]]} { return 1 }
-    }
-    return 0
-}
 proc pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { fail "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
@@ -39,22 +32,15 @@ proc new_cell {master name x y} {
 
 # clk_core sinks
 # Before the tree the port's net reaches every register, latch, macro and clock gate directly; the
-# registers behind a gate count at their own place. A gate of ::clock(leaf_gates) is a sink of the main
-# tree like a register, with no feed of its own, and the macro pins behind it take the gate's delay.
+# registers behind a gate count at their own place.
 set port [$block findBTerm clk_core]
 set root_net [$port getNet]
 set gates {}
-set leaf_gates {}
 set sinks {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[is_leaf_gate $inst]} {
-        lappend leaf_gates $inst
-        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend sinks $load }
-        }
-    } elseif {[is_gate $inst]} {
+    if {[is_gate $inst]} {
         lappend gates $inst
         foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$load isInputSignal]} { lappend sinks $load }
@@ -103,13 +89,8 @@ proc median_location {iterms} {
     list [lindex $xs $middle] [lindex $ys $middle]
 }
 
-# Leaf gates drive macro clock pins only. An SRAM's two clock pins lie at opposite corners of the
-# macro, about 1 mm apart by wire, so each pin gets a copy of the gate at the pin, with the same enable
-# and test enable, and both ports still see the same edges. The copies stay on the port's net as sinks
-# of the main tree, and the tree builder counts the time behind them when it balances the tree.
 set all_gates {}
-set leaf_copies {}
-foreach gate [concat $gates $leaf_gates] {
+foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set registers {}
     set groups {}
@@ -120,9 +101,6 @@ foreach gate [concat $gates $leaf_gates] {
         } else {
             lappend registers [concat [pin_location $iterm] $iterm]
         }
-    }
-    if {[is_leaf_gate $gate] && [llength $registers]} {
-        fail "leaf gate [$gate getName] drives registers, which need a tree of their own"
     }
     set groups [concat [lmap group [split_sinks $registers] { lmap point $group { lindex $point 2 } }] $groups]
 
@@ -143,15 +121,10 @@ foreach gate [concat $gates $leaf_gates] {
         lassign [median_location $members] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
-        if {[is_leaf_gate $gate]} {
-            lappend leaf_copies $copy
-        } else {
-            lappend all_gates $copy
-        }
+        lappend all_gates $copy
     }
     puts "clock_tree: [$gate getName] drives [llength $groups] groups"
 }
-puts "clock_tree: [llength $leaf_gates] leaf gates in [llength $leaf_copies] copies"
 
 # Trunk
 # From the port at the southwest corner the trunk runs north in the west edge gap, clear of the south

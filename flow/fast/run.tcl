@@ -22,10 +22,7 @@ foreach file [list $::fast_stage $env(FAST_RC)] {
 }
 
 source [file join [file dirname $::fast_dir] common.tcl]
-set folders [list [file join [file dirname $::fast_dir] compact settings] [file join $::fast_dir settings]]
-# Release 1.5's settings come last (fast_lp/fast_lp.mk)
-if {[info exists env(FAST_LP_SETTINGS)]} { lappend folders $env(FAST_LP_SETTINGS) }
-foreach folder $folders {
+foreach folder [list [file join [file dirname $::fast_dir] compact settings] [file join $::fast_dir settings]] {
     foreach file [lsort [glob -nocomplain [file join $folder *.tcl]]] {
         if {[file tail $file] ne "rc_fitted.tcl"} { source $file }
     }

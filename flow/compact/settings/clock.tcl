@@ -18,7 +18,3 @@ set ::compact(pad_delay) 0.36
 
 # Trunk end: grid of the search for the point that makes the longest port-to-sink path shortest
 set ::compact(trunk_end_step) 20.0
-
-# Gates of macros that hang on the main tree as sinks, with no feed of their own
-# (flow/compact/clock_tree.tcl)
-set ::clock(leaf_gates) {}

@@ -185,6 +185,13 @@ include flow/gate_enable.mk
 #
 # Sign-off (outside CI): the flow to GDS, the sign-off run and the project's own checks
 #
-.PHONY: signoff
+.PHONY: signoff signoff-1.2 signoff-1.3
 signoff:
 	bash checks/signoff.sh
+
+# Releases 1.2 and 1.3 signed off alone; make signoff holds their views to their release records
+signoff-1.2: eco12
+	signoff run signoff/himalia_scl_1_2.toml --out $(BUILD)/signoff_eco12
+
+signoff-1.3: compact
+	signoff run signoff/himalia_scl_compact.toml --out $(BUILD)/signoff_compact

@@ -3,10 +3,13 @@
 #
 # The patches in fast_lp/patches/ change a copy of the speed grade's patched sources (build/fast_lp/src).
 # make fast-lp runs the speed grade's flow once more (FAST=1 FAST_LP=1) in build/fast_lp/flow: a stage
-# script or settings file in flow/fast_lp/ comes before the speed grade's. make fast-lp-TARGET runs
+# script in flow/fast_lp/ comes before the speed grade's, and reads flow/fast_lp/settings/ itself, so
+# that no input of 1.3 or 1.4 changes. make fast-lp-TARGET runs
 # TARGET on it. LP_REGISTER_GATING=1 (with an LP_DIR of its own) is the register gating trial of
 # runs/r27_power.rst: synthesis gates the register groups of flow/fast_lp/trials/register_gating.txt and
 # their test enables are tied to scan_mode.
+
+include tools/gating_trial.mk
 
 LP_DIR ?= $(BUILD)/fast_lp
 LP_SRC := $(LP_DIR)/src
@@ -46,11 +49,10 @@ fast-lp-%: $(LP_SRC)/design.json
 
 ifeq ($(FAST_LP),1)
 fast_script = $(or $(wildcard $(patsubst flow/%,flow/fast_lp/%,$(filter flow/%,$(1)))),$(wildcard $(patsubst flow/%,flow/fast/%,$(filter flow/%,$(1)))),$(call compact_script,$(1)))
-layout = FAST_STAGE=$(call fast_script,$(1)) FAST_RC=$(RC_FITTED) FAST_LP_SETTINGS=flow/fast_lp/settings \
-    $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
 ifeq ($(LP_REGISTER_GATING),1)
 export CLOCK_GATING_GROUPS := $(LP_GATING)
-INPUTS_synth += $(LP_GATING) flow/fast_lp/gate_test_enable.py
+SYNTH_SCRIPT := $(GATING_SYNTH_SCRIPT)
+INPUTS_synth += $(LP_GATING) flow/fast_lp/gate_test_enable.py $(GATING_TOOL_FILES)
 SYNTH_AFTER = python3 flow/fast_lp/gate_test_enable.py $(NETLIST)
 endif
 $(foreach stage,floorplan scan power gpl stitch place cts repair grt route extract final,\
@@ -140,3 +142,23 @@ fast-lp-gate-test-enable-bad:
 	        echo "missed: $$case passed"; status=1; \
 	    else echo "detected: $$case ($$(tail -n 1 $(LP_DIR)/gating/bad.log))"; fi; \
 	done; exit $$status
+
+# The 1.4 base: the views of the rebuilt speed grade must be release 1.4's (runs/r26_handoff.sha256),
+# the GDS aside, as for 1.3
+BASE_SUMS_1_4 := runs/r26_handoff.sha256
+.PHONY: base-check-1.4 base-check-1.4-bad
+base-check-1.4: $(FAST_SRC)/design.json
+	@$(fast_make) final > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.4
+	@cd $(BUILD)/handoff_1.4 && sha256sum --strict -c $(CURDIR)/$(BASE_SUMS_1_4)
+
+base-check-1.4-bad: $(FAST_SRC)/design.json
+	@$(fast_make) final > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.4 > /dev/null
+	@mkdir -p $(LOGS)
+	@sed '1s/^./0/' $(BASE_SUMS_1_4) > $(LOGS)/base_check_1_4_bad.sha256
+	@if (cd $(BUILD)/handoff_1.4 && sha256sum --strict -c $(CURDIR)/$(LOGS)/base_check_1_4_bad.sha256) \
+	        > $(LOGS)/base_check_1_4_bad.log 2>&1; then \
+	    echo "base check passed the bad case"; exit 1; \
+	fi
+	@grep -F "FAILED" $(LOGS)/base_check_1_4_bad.log

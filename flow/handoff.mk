@@ -28,16 +28,12 @@ HANDOFF_DIR := $(BUILD)/handoff_1.5
 else
 $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
 endif
-# The speed grade's views come from its own constraints, with its settings read as its stages read them.
-ifeq ($(RELEASE),1.4)
+# The speed grade's views, and release 1.5's, come from its own constraints, with its settings read as
+# its stages read them.
+ifneq ($(filter $(RELEASE),1.4 1.5),)
 HANDOFF_CONSTRAINTS := constraints/fast
 HANDOFF_FUNC_SDC := constraints/fast/func.sdc
 handoff_layout = FAST_STAGE=$(1) FAST_RC=$(FAST_RC) $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
-else ifeq ($(RELEASE),1.5)
-HANDOFF_CONSTRAINTS := constraints/fast
-HANDOFF_FUNC_SDC := constraints/fast/func.sdc
-handoff_layout = FAST_STAGE=$(1) FAST_RC=$(FAST_RC) FAST_LP_SETTINGS=flow/fast_lp/settings \
-    $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
 else
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_FUNC_SDC := constraints/func.sdc

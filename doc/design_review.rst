@@ -11,8 +11,10 @@ E1 to E5 come from the review of the plan for release 1.1, the image totals
 as an ECO on the 1.0 block, MR1 to MR5 from that of release 1.2, the
 revision and the search status as a metal-only ECO on the 1.1 block, CR1
 to CR3 from that of release 1.3, the compact derivative (the 1.2 design laid
-out again in a 3:2 outline at 60%), and SR1 to SR5 from that of release 1.4,
-the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last column gives the testbench run
+out again in a 3:2 outline at 60%), SR1 to SR5 from that of release 1.4,
+the speed grade (the compact block with ``clk_core`` at 10.0 ns), and PR1 to
+PR4 from that of release 1.5, power recovery (the speed grade within 1.3's
+power). The last column gives the testbench run
 (``+test=NAME``) or flow check that covers the finding.
 
 .. list-table::
@@ -438,3 +440,59 @@ the speed grade (the compact block with ``clk_core`` at 10.0 ns). The last colum
      - The fast design description runs the bench at 9.95 ns, within the 1%
        that sign-off allows, with the constraints at 10.0 ns.
      - the fast sign-off's bench and gate-level runs at 9.95 ns (r25)
+   * - PR1
+     - AHB writes the site table on port 0, and images follow. With a gate
+       on port 0's clock alone, the macro's port 0 registers keep chip
+       select, write enable and the address of that last write; every image
+       the decision reads that word on port 1, and the SRAM model returns X
+       for it as a same-word collision. The same happens after a search
+       write, and after an AHB write to a weight word that a lane reads.
+     - serious
+     - One gate for each macro drives both clock pins, enabled by ``p0_en
+       || p1_en``, so both input registers sample the same edges. Only the
+       seven macros on the ungated clock get one; the histogram's keep the
+       unit's gate. The same-word hold and its assertion stay.
+     - the locked bench on the 1.5 sources (r27) and in the closing run's
+       bench and gate-level runs on the synthesized netlist (r28), the
+       workload, table and valley tests among them
+   * - PR2
+     - Synthesis gating of the flag buffer would put ``flag_ready``, which
+       has 3.64 ns inside the block, on a gate's enable, whose clock comes
+       ahead of the registers' and which adds the gate's setup.
+     - serious
+     - Registers whose enable depends on a port input or on a late path stay
+       ungated; register gating by synthesis was tried on four groups that
+       leave out the flag buffer and the camera FIFO's read side, and not
+       adopted (PR3). The SRAM gates' enables are registers through one OR.
+     - ``make fast-lp-gate-enables``: at placement the SRAM gates' worst is
+       +7.09 ns, in the closing layout +4.73 ns, the unit gates' +5.42 ns;
+       ``flag_ready`` to its registers +0.511 ns in the closing run's
+       clocks and slack checks (r28)
+   * - PR3
+     - The compact tree script feeds every gate on ``clk_core`` from the
+       trunk's end; its trials reached 3.50 to 3.93 ns with more feeds, and
+       1.4 stands 0.052 ns under the 3.5 ns limit. Gates in the shared SRAM
+       wrappers would also put a second gate behind the histogram's.
+     - serious
+     - The SRAM gates are leaf gates: a copy at each macro clock pin hangs on
+       the main tree with no trunk feed, and the tree builder counts the
+       gate's delay when it balances. The histogram's macros keep one gate
+       (the wrapper's gate is a parameter, off there). Register gating's 52
+       gates failed the limit in every arrangement tried, so it was not
+       adopted.
+     - the project's clock-tree check on the trial and closing layouts:
+       3.419 ns and 0.391 ns at ss with the 18 macro clock pins behind their
+       gates (r27, r28); the register gating trials at 3.67 to 4.19 ns at
+       the tree stage (r27)
+   * - PR4
+     - 1.4 met the mutant bar exactly (26 of 30, 14 of 20), and new gate
+       expressions in the RTL can draw a survivor.
+     - serious
+     - Register gating by synthesis leaves the RTL as it is; the SRAM gates'
+       enable is one OR of existing registers; ``signoff run --only
+       mutants`` ran on the 1.5 sources before the first layout. The design
+       is never changed to remove a mutant.
+     - the early mutant run (26 of 30, 15 of 20; 1.4's survivor in
+       ``u_line_buffer.ram_p0_addr`` is now set aside as an idle SRAM pin
+       and redrawn, r27) and the closing run's mutant check (the same
+       figures, r28)

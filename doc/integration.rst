@@ -1624,3 +1624,306 @@ used. The places of the tie cells are (um):
    * - 56
      - 1687.3
      - 1205.0
+
+Release 1.5
+-----------
+
+Release 1.5 is the speed grade with its SRAM clocks gated, configuration
+``himalia_scl_fast_lp``. It is a drop-in for 1.3 and 1.4: the die, core,
+macro places, signal pins and power pins are 1.3's, the project's floorplan
+check holds them to the same record as 1.4's, and its LEF view has 1.3's
+size and 256 pins. Registers (``ID`` 0x53434C12), ports, modes, resets,
+clocks and port budgets are 1.4's, and so is the behaviour at every port,
+cycle for cycle (the locked bench runs unchanged). ``make handoff
+RELEASE=1.5`` builds its views into ``build/handoff_1.5/``.
+
+SRAM clock gates
+^^^^^^^^^^^^^^^^
+
+Each SRAM that took ``clk_core`` directly in 1.4 now has a latch-based
+clock gate (sky130_fd_sc_hd__sdlclkp_4) in its wrapper that drives both of
+its clock pins. The gate opens on a cycle in which either port is enabled,
+and always in scan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - SRAM
+     - gate enable
+     - duty on the workload
+   * - ``u_weight_store.u_bank0`` to ``u_bank3``
+     - ``bank_p0_en[k] || bank_p1_en[k]``
+     - 2.78% each
+   * - ``u_line_buffer.u_ram0``, ``u_ram1``
+     - ``ram_p0_en[k] || ram_p1_en[k]``
+     - 4.50%, 4.49%
+   * - ``u_decision.u_site_table``
+     - ``table_p0_en || table_p1_en``
+     - 1.74%
+   * - ``u_histogram.u_hist0``, ``u_hist1``
+     - the histogram unit's gate, as in 1.4
+     - 2.34%, 2.33%
+
+Every enable is a register that already drove the chip select, so a gate's
+enable path is one OR gate long; the worst has +4.73 ns at ss (r28,
+``make fast-lp-gate-enables``). The gates' test enable is ``scan_en ||
+scan_mode``, as for the units' own gates. The layout puts a copy of each
+gate at each of its macro's two clock pins (instances
+``*.gen_gate.u_clock_gate.u_cell`` and ``*_group1``), both on the same
+enable, and hangs the copies on leaves of the main tree, so the gate's delay
+is part of the macro pins' insertion delay given below. A macro's read data
+are sampled one edge after its access, as in 1.4; a gated edge after that
+only holds the data longer.
+
+Clock, power and timing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The closing run r28 (SIGNOFF PASS) and the project's checks on its layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.4 (r25)
+     - 1.5 (r28)
+   * - ``clk_core`` insertion at ss, tt, ff
+     - 2.967 to 3.448, 1.647 to 1.953, 1.109 to 1.330 ns
+     - 3.029 to 3.419, 1.700 to 1.914, 1.140 to 1.289 ns
+   * - skew at ss, tt, ff
+     - 0.482, 0.306, 0.221 ns
+     - 0.391, 0.214, 0.149 ns
+   * - worst setup at ss, worst hold at ff
+     - +0.130 ns, +0.044 ns (scan inputs)
+     - +0.148 ns, +0.012 ns (scan inputs)
+   * - ``flag_ready`` to its registers at ss
+     - +0.479 ns
+     - +0.511 ns
+   * - static IR, ``VDD`` and ``VSS``, each SRAM at its own power plus 6 mW
+     - 0.419%, 0.396%
+     - 0.302%, 0.291%
+   * - power on the workload, tt
+     - 143.4 mW
+     - 100.1 mW
+   * - of which added for the IR check, 6.0 mW on each SRAM
+     - 54.0 mW
+     - 54.0 mW
+   * - of which the SRAMs' own views
+     - 35.4 mW
+     - 2.2 mW
+   * - of which standard cells
+     - 54.0 mW
+     - 44.0 mW
+   * - by class: internal, switching, leakage
+     - 66.33, 22.93, 0.14 mW
+     - 33.05, 12.91, 0.14 mW
+   * - by class: clock, sequential, combinational, macro
+     - 17.90, 25.83, 10.27, 89.39 mW
+     - 18.02, 24.71, 1.22, 56.16 mW
+
+The power figure takes a gated SRAM edge as no edge. In silicon an idle
+edge would still toggle the macro's own clock buffers and input registers,
+which the SRAM's view does not price apart from an access, so the chip's
+saving is smaller than the 33 mW that the views give. The standard cells'
+10 mW fall is mostly the logic and buffers behind the SRAM read data,
+whose values no longer change on idle cycles in the activity run. The chip's
+power budget should allow for both. 1.5 is fed as 1.3 and 1.4 are (``make
+fast-lp-feed-points-check``).
+
+The capture-cycle hold report on the 1.5 layout (``make
+fast-lp-capture-hold``) gives the same answer as for 1.4: ``clk_cam`` and
+``hclk`` into ``clk_core`` miss by up to 0.564 and 0.546 ns at ff (1.261
+and 1.139 ns at ss), and ``clk_cam`` with ``hclk`` has 20.4 ns in hand, so
+``clk_core`` must not share a capture with either.
+
+Spare cells
+^^^^^^^^^^^
+
+As in 1.4, on a 170 um grid: 58 clusters (55 on the grid, 3 for units the
+grid leaves out of reach), 522 cells, 1.1% of the 45,685 placed cells.
+Every unit has a cluster within 120 um of its cells
+(``u_core_sees_ahb_reset``). None is used. The clusters moved by a few
+microns against 1.4's. The places of the tie cells are (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - cluster
+     - x
+     - y
+   * - 0
+     - 96.1
+     - 95.2
+   * - 1
+     - 943.9
+     - 95.2
+   * - 2
+     - 2649.1
+     - 92.5
+   * - 3
+     - 93.8
+     - 263.8
+   * - 4
+     - 948.5
+     - 263.8
+   * - 5
+     - 2648.2
+     - 269.3
+   * - 6
+     - 98.0
+     - 435.2
+   * - 7
+     - 937.9
+     - 427.0
+   * - 8
+     - 2645.5
+     - 432.5
+   * - 9
+     - 91.1
+     - 606.6
+   * - 10
+     - 265.9
+     - 595.7
+   * - 11
+     - 441.1
+     - 603.8
+   * - 12
+     - 604.4
+     - 598.4
+   * - 13
+     - 774.6
+     - 609.3
+   * - 14
+     - 945.3
+     - 601.1
+   * - 15
+     - 1108.1
+     - 603.8
+   * - 16
+     - 1280.6
+     - 603.8
+   * - 17
+     - 1460.0
+     - 603.8
+   * - 18
+     - 1620.6
+     - 601.1
+   * - 19
+     - 1797.7
+     - 609.3
+   * - 20
+     - 1960.5
+     - 609.3
+   * - 21
+     - 2139.5
+     - 598.4
+   * - 22
+     - 2310.1
+     - 603.8
+   * - 23
+     - 2471.6
+     - 603.8
+   * - 24
+     - 2646.4
+     - 606.6
+   * - 25
+     - 86.9
+     - 777.9
+   * - 26
+     - 1288.9
+     - 777.9
+   * - 27
+     - 1462.8
+     - 775.2
+   * - 28
+     - 1631.6
+     - 775.2
+   * - 29
+     - 1797.2
+     - 772.5
+   * - 30
+     - 1967.4
+     - 772.5
+   * - 31
+     - 2642.7
+     - 777.9
+   * - 32
+     - 96.6
+     - 949.3
+   * - 33
+     - 1285.7
+     - 946.6
+   * - 34
+     - 1453.6
+     - 943.8
+   * - 35
+     - 1626.1
+     - 941.1
+   * - 36
+     - 1782.5
+     - 946.6
+   * - 37
+     - 1963.3
+     - 949.3
+   * - 38
+     - 2650.1
+     - 941.1
+   * - 39
+     - 93.8
+     - 1112.5
+   * - 40
+     - 1288.5
+     - 1120.6
+   * - 41
+     - 1457.3
+     - 1112.5
+   * - 42
+     - 1625.2
+     - 1115.2
+   * - 43
+     - 1793.5
+     - 1117.9
+   * - 44
+     - 1965.1
+     - 1115.2
+   * - 45
+     - 2648.7
+     - 1112.5
+   * - 46
+     - 98.0
+     - 1286.6
+   * - 47
+     - 948.1
+     - 1289.3
+   * - 48
+     - 2643.6
+     - 1289.3
+   * - 49
+     - 98.4
+     - 1457.9
+   * - 50
+     - 937.9
+     - 1455.2
+   * - 51
+     - 2642.2
+     - 1457.9
+   * - 52
+     - 98.4
+     - 1621.1
+   * - 53
+     - 947.1
+     - 1621.1
+   * - 54
+     - 2648.7
+     - 1626.6
+   * - 55
+     - 1593.0
+     - 1759.8
+   * - 56
+     - 656.9
+     - 1142.4
+   * - 57
+     - 855.6
+     - 1137.0

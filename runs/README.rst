@@ -289,3 +289,13 @@ where the sign-off column names a run.
      - 0
      - 
      - r27_power.rst
+   * - r28
+     - e194028
+     - release 1.5 closing run (--record): SIGNOFF PASS, 29 checks, power 100.1 mW; every project check passes
+     - +0.148
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 60.3% of 4.66 mm2, 45,685 cells
+     - r28_closing.rst

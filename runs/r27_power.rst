@@ -57,10 +57,11 @@ SRAM clock gates
 
 ``fast_lp/patches/10_sram_clock_gates.patch``: one sdlclkp in each of the
 seven SRAM wrappers, enabled by ``p0_en || p1_en`` and opened by
-``test_enable``. The compact tree script takes these gates as leaf gates
-(``::clock(leaf_gates)``): a copy of each stands at each of its macro's two
-clock pins, which lie about 1 mm apart by wire, and hangs on the main tree
-with no trunk feed. The tree builder counts the time behind a gate when it
+``test_enable``. The tree script takes these gates as leaf gates
+(``::clock(leaf_gates)``, at e194028 in the compact script and since then in
+``flow/fast_lp/clock_tree.tcl``): a copy of each stands at each of its
+macro's two clock pins, which lie about 1 mm apart by wire, and hangs on the
+main tree with no trunk feed. The tree builder counts the time behind a gate when it
 balances, so the main tree took 766 buffers where 1.4's took 373, and the
 latest sink stayed where it was.
 

@@ -4,7 +4,12 @@ r28: closing run of power recovery (release 1.5)
 The layout is the one that ``make fast-lp`` builds at commit e194028: the
 speed grade's sources with a clock gate in front of each of the seven SRAMs
 on the ungated clock (r27), and the speed grade's flow with those gates hung
-on the main tree as leaf gates. The final DEF's md5 is 8005bc88.
+on the main tree as leaf gates. The final DEF's md5 is 8005bc88. After this
+run the release 1.5 tree script moved from the compact derivative's file to
+``flow/fast_lp/clock_tree.tcl`` and the register gating trial's synthesis to
+``tools/synth_gating.tcl``, so that no input of 1.0 to 1.4 changes; ``make
+fast-lp`` then built the same final DEF (8005bc88), synthesized netlist
+(1e1daedd), routed netlist (a7964205) and ss SPEF (7da4cec9).
 
 The run
 -------

@@ -74,3 +74,18 @@ himalia_scl_fast,setup_slack_ns,0.130242
 himalia_scl_fast,synth_cells,33366
 himalia_scl_fast,timed_endpoints,55194
 himalia_scl_fast,wire_length_um,3.56751e+06
+himalia_scl_fast_lp,bench_cam_stall_cycles,0
+himalia_scl_fast_lp,bench_flag_latency_cycles,23
+himalia_scl_fast_lp,cell_area_um2,591602
+himalia_scl_fast_lp,core_area_um2,4.65873e+06
+himalia_scl_fast_lp,die_area_um2,4.75236e+06
+himalia_scl_fast_lp,excepted_endpoints,9985
+himalia_scl_fast_lp,exceptions,17
+himalia_scl_fast_lp,hold_slack_ns,0.012325
+himalia_scl_fast_lp,max_delays_ns,10
+himalia_scl_fast_lp,period_ns,10
+himalia_scl_fast_lp,power_mw,100.101
+himalia_scl_fast_lp,setup_slack_ns,0.148394
+himalia_scl_fast_lp,synth_cells,33547
+himalia_scl_fast_lp,timed_endpoints,55204
+himalia_scl_fast_lp,wire_length_um,3.50255e+06

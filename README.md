@@ -1,14 +1,18 @@
 # Himalia-SCL
 
 Himalia-SCL is the fluorescence site classifier of a 256-site neutral-atom
-array controller. It comes in three layouts of one design: **release 1.4**,
-the speed grade, the compact block with `clk_core` at 100 MHz (10.0 ns);
-**release 1.3**, the compact derivative at 83.3 MHz (4.75 mm2); and
-**release 1.2** at the base outline (6.37 mm2). 1.4 is a drop-in for 1.3:
-same die, pins, power pins and registers. **Release 1.4 is signed off**: its
-closing run and its release run (`signoff run signoff/himalia_scl_fast.toml
---release` from a clean checkout) both ended SIGNOFF PASS
-(`runs/r25_closing.rst`, `runs/r26_release.rst`).
+array controller. It comes in four layouts of one design: **release 1.5**,
+power recovery, the speed grade with its SRAM clocks gated, at 100 MHz
+within 1.3's power; **release 1.4**, the speed grade, the compact block with
+`clk_core` at 100 MHz (10.0 ns); **release 1.3**, the compact derivative at
+83.3 MHz (4.75 mm2); and **release 1.2** at the base outline (6.37 mm2). 1.4
+and 1.5 are drop-ins for 1.3: same die, pins, power pins and registers.
+Release 1.5's closing run ended SIGNOFF PASS (`runs/r28_closing.rst`); its
+release run from a clean checkout is recorded as `runs/r29_release.rst`
+once it has run. **Release 1.4 is signed off**: its closing run and its
+release run (`signoff run signoff/himalia_scl_fast.toml --release` from a
+clean checkout) both ended SIGNOFF PASS (`runs/r25_closing.rst`,
+`runs/r26_release.rst`).
 **1.2 and 1.3 are not signed off**: every check of
 their configurations passed except the mutant check, 25 of 30 mutants caught
 where 26 are needed, since the check's proof of one survivor runs out of a
@@ -25,7 +29,82 @@ and occupied peaks. Tables, histograms and the totals of the last image are
 reached over AHB-Lite. The block is one flat level, `himalia_scl`, on sky130hd
 with nine SRAM macros and four scoring lanes (`NUM_LANES` = 4).
 
-<img src="doc/images/routed_1_4.png" width="420" alt="routed block, release 1.4 (speed grade)"> <img src="doc/images/routed_1_2.png" width="480" alt="routed block, release 1.2">
+<img src="doc/images/routed_1_5.png" width="420" alt="routed block, release 1.5 (power recovery)"> <img src="doc/images/routed_1_2.png" width="480" alt="routed block, release 1.2">
+
+## Release 1.5: power recovery, targets and results
+
+Release 1.5 is the speed grade with a clock gate in front of each of the
+seven SRAMs that took the ungated clock, as the configuration
+`signoff/himalia_scl_fast_lp.toml` (`make fast-lp`, outputs in
+`build/fast_lp/`). Die, core, pins, power pins, macro places, registers
+(`ID` reads 0x53434C12), ports, clocks, modes and every other target are
+1.4's. Its figures come from the closing run r28 on the layout that `make
+fast-lp` builds at commit e194028, which ended **SIGNOFF PASS** with all 29
+checks passing (`runs/r28_closing.rst`), and from the project's checks on
+that layout, which all pass. The later commits build the same final DEF. The trials that led to it are in
+`runs/r27_power.rst`.
+
+| target | limit | 1.4 speed grade (r25) | 1.5 power recovery (r28) | source |
+|---|---|---|---|---|
+| power on the workload, tt, bench at 9.95 ns | at most 128.0 mW, aim 120 | 143.4 mW | 100.1 mW | sign-off goals |
+| of which added for the IR check (6.0 mW a SRAM) | | 54.0 mW | 54.0 mW | sign-off configuration |
+| of which SRAM views | aim 18 mW or less | 35.4 mW | 2.2 mW | `make power-breakdown` |
+| of which standard cells | aim 48 mW or less | 54.0 mW | 44.0 mW | `make power-breakdown` |
+| outline | drop-in for 1.3 and 1.4 | 1.3's die, core, rows, macros, pins and grid | the same | sign-off, project floorplan check |
+| utilization | at most 65% | 60.3% at the floorplan | 60.3% at the floorplan | project floorplan check |
+| clk_core at ss 1.60 V 100 C, 10.0 ns | setup slack >= 0 | +0.130 ns (scan input); register to register +0.41 ns | +0.148 ns (`scan_in[2]` to `u_weight_store.bank_p0_wdata[3][3]`); register to register +0.47 ns | sign-off; flow's extraction |
+| hold at ff | slack >= 0 | +0.044 ns | +0.012 ns (`scan_in[3]` to `bank_p0_wdata[3][4]`) | sign-off |
+| clock gate enables at ss | slack >= 0 | unit gates +5.64 ns | SRAM gates +4.73 ns, unit gates +5.42 ns | `make fast-lp-gate-enables` |
+| last site row's flags after the last beat | at most 27 cycles, no stage added | 23 (230 ns) | 23 (230 ns) | bench, sign-off goals |
+| clk_core insertion and skew, every corner and mode, all sinks with the 18 macro clock pins behind their gates | 3.5 ns, 0.6 ns (aim 0.1 ns under each) | 3.448 ns, 0.482 ns | 3.029 to 3.419 ns, skew 0.391 ns at ss (0.214 tt, 0.149 ff) | project clock-tree check |
+| slew at every SRAM input pin, ss, both modes | 0.30 ns (clock pins 0.25 ns) | 0.195 data, 0.190 address, 0.198 clock | 0.242 data, 0.221 address, 0.150 clock | project SRAM pin check |
+| scan: eight chains, shift at 25 MHz | chains intact | 9,832 bits, 0 wrong | 9,832 bits, 0 wrong | project scan check |
+| four-state reset check | no X at the outputs | RTL and routed netlist | RTL and routed netlist | project check |
+| spare clusters, about 1% of the cells, within 150 um of every unit | as the 1.1 plan | 57 clusters, 513 cells, 89 um | 58 clusters, 522 cells (1.1%), 120 um at most | placement stage |
+| correlation, with the stage margins | met | passed | passed: endpoints +0.134 ns, wire C -0.2%, stages within margin | project correlation check |
+| static IR per rail, each SRAM at its own power plus 6 mW | 3% | 0.419%, 0.396% | 0.302%, 0.291% | sign-off |
+| global route | no overflow | 0 | 0 | global route stage |
+| planned size | about 38,000 placed cells | 45,000 | 45,685 (33,547 synthesized) | layout |
+| coverage | 90% of lines and branches | 99.57%, 99.01% | 99.57%, 99.01% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+
+The SRAMs were clocked on every cycle and used in 1.7 to 4.5% of them on the
+workload. Gated, their views give 2.2 mW, and the standard cells lose 10 mW
+besides, mostly in the logic and buffers behind the SRAM read data, which
+no longer move on idle cycles. In silicon an idle edge still toggles a
+macro's clock buffers and input registers, which its view does not count
+apart from an access, so the saving there is smaller than the figure's.
+Routed wire is 3.50 m.
+
+## What changed since 1.4
+
+* `fast_lp/patches/10_sram_clock_gates.patch`, applied by make to a copy of
+  the speed grade's sources (`build/fast_lp/src`): each SRAM wrapper on the
+  ungated clock (four weight banks, two line buffers, the site table) gets
+  one sdlclkp that drives both clock pins, enabled by `p0_en || p1_en` and
+  opened by `test_enable` in scan. One gate for both ports keeps the
+  macro's two input registers on the same edges. The histogram's macros
+  keep the unit's own gate.
+* Release 1.5's tree script (`flow/fast_lp/clock_tree.tcl`, the compact
+  derivative's with leaf gates, `::clock(leaf_gates)` in
+  `flow/fast_lp/settings/clock.tcl`) puts a copy of each SRAM gate at each
+  of the macro's two clock pins and hangs it on the main tree with no trunk
+  feed. No script, setting or tool file that 1.0 to 1.4 read has changed;
+  the register gating trial has its own synthesis script
+  (`tools/synth_gating.tcl`).
+* Register gating by synthesis was tried and not adopted: no arrangement of
+  its 52 gates on the tree kept the insertion limit (`runs/r27_power.rst`).
+  The trial stays runnable (`make fast-lp LP_REGISTER_GATING=1`).
+* New reports: power by class, unit and SRAM (`make power-breakdown`), SRAM
+  duty on the workload (`make sram-duty`, `make fast-lp-sram-duty`), the
+  worst paths to every clock gate's enable (`make fast-lp-gate-enables`) and
+  hold between the clocks in a capture cycle (`make fast-capture-hold`,
+  `make fast-lp-capture-hold`; `doc/integration.rst`, Capture cycles).
+* `make signoff` signs off 1.4 and 1.5 and holds 1.0 to 1.4 to their
+  recorded views; 1.2 and 1.3 are signed off alone (`make signoff-1.2`,
+  `make signoff-1.3`). CI runs 1.5's function checks and flow in place of
+  1.4's.
 
 ## Release 1.4: the speed grade, targets and results
 
@@ -326,8 +405,21 @@ outline are 1.0's (`[frozen]` in `signoff/himalia_scl_eco.toml`).
 
 ## Status
 
+The figures of release 1.5 come from commit e194028's layout (r28); those of
+1.4 from 9c93585's (r25, r26).
+
 Closed:
 
+* power recovery (release 1.5): the SRAM clock gates, their leaf gates in the
+  tree and the flow to GDS in 1.3's outline; every check of
+  `himalia_scl_fast_lp` passes, the power goal among them (100.1 mW against
+  at most 128.0), SIGNOFF PASS in the closing run r28; the project's
+  floorplan, scan shift, scan-enable proof, four-state (RTL and routed
+  netlist), clock-tree, SRAM pin slew, correlation and feed-point checks pass
+  on its layout, each with a bad case that must fail; its hand-off views
+  (`make handoff RELEASE=1.5`), whose LEF has 1.3's size and pins; the
+  review rows PR1 to PR4 (`doc/design_review.rst`); the measurements behind
+  it (power by unit, SRAM duty, gate enables, capture-cycle hold);
 * the speed grade (release 1.4): its retiming patches, constraints, drop-in
   floorplan and flow to GDS at 10.0 ns in 1.3's outline; every check of
   `himalia_scl_fast` passes, SIGNOFF PASS in the closing run r25 (layout
@@ -379,6 +471,23 @@ Closed:
 Open (where it is a sign-off item, it stands in `signoff/pending` with its
 figure):
 
+* Power recovery: the release run of 1.5 from a clean checkout (`make
+  signoff`, then `signoff run signoff/himalia_scl_fast_lp.toml --release`)
+  is recorded in `runs/r29_release.rst` when it has run.
+* Power recovery: clock insertion 3.419 ns misses the aim of 0.1 ns under
+  the 3.5 ns limit by 0.019 ns (skew 0.391 ns meets its aim); hold at ff has
+  +0.012 ns on a scan input into the weight store's write data.
+* Power recovery: register gating by synthesis (about 11 mW more by the
+  estimate) is not in the release; every way of hanging its 52 gates on the
+  tree that was tried put the latest sink at 3.67 to 4.19 ns at the tree
+  stage (`runs/r27_power.rst`). The flow's own power measures (trunk, buffer
+  sizes, recovery in sizing) and data gating were not tried.
+* Power recovery: the power figure counts an idle SRAM edge as nothing once
+  the gate stops it, while in silicon it would still toggle the macro's
+  clock buffers and input registers; the silicon saving is smaller than the
+  figure's. The capture-cycle report shows that `clk_core` must not be
+  pulsed in the same capture as `clk_cam` or `hclk` (both releases), which
+  is left to the chip's test.
 * Speed grade: clock insertion 3.448 ns misses the aim of 0.1 ns under the
   3.5 ns limit by 0.048 ns (skew 0.482 ns meets its aim); setup at 10.0 ns
   has +0.130 ns on the scan inputs, whose budget inside the block is
@@ -457,14 +566,15 @@ the GDS aside). Its sign-off configuration is `signoff/himalia_scl.toml`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for the speed grade, sign-off's lock, design, bench, mutant and coverage checks on its sources (in the background), its flow through global placement and the scan chains, the outline record against the 1.3 layout, its floorplan check with its bad case, the four-state check of its RTL and sign-off's early run; for 1.0 the model self-tests, vector reproduction, the flow through global placement with its checks, equivalence, the four-state check and the own mutant proof; for 1.1 and 1.2 the patched copies' models, vectors and reset checks and the `LAST_TOTALS` proof; the histogram unit bench on the 1.0 RTL and the speed grade's sources, with its bad case; the valley search unit bench on the 1.2 and the speed grade's sources, with its bad cases; the compact derivative's flow through the scan chains with its floorplan check. The function checks of 1.0 to 1.3 run in `make signoff` |
+| `make ci` | the test command: for release 1.5, sign-off's lock, design, bench, mutant and coverage checks on its sources (in the background), its flow through global placement and the scan chains, the outline record against the 1.3 layout, its floorplan check with its bad case, the four-state check of its RTL and sign-off's early run; for 1.0 the model self-tests, vector reproduction, the flow through global placement with its checks, equivalence, the four-state check and the own mutant proof; for 1.1 and 1.2 the patched copies' models, vectors and reset checks and the `LAST_TOTALS` proof; the histogram unit bench on the 1.0 RTL and the speed grade's sources, with its bad case; the valley search unit bench on the 1.2 and the speed grade's sources, with its bad cases; the compact derivative's flow through the scan chains with its floorplan check. The function checks of 1.0 to 1.4 run in `make signoff` |
+| `make fast-lp` | release 1.5, power recovery: the speed grade's copy with the SRAM clock gates, and the speed grade's flow with `flow/fast_lp/settings` (outputs in `build/fast_lp/`); `make fast-lp-TARGET` runs a flow target on it (`fast-lp-gpl`, `fast-lp-clock-check`, `fast-lp-correlation` and so on), and `fast-lp-gate-enables`, `fast-lp-capture-hold` and `fast-lp-sram-duty` report on it |
 | `make fast` | release 1.4, the speed grade: the patched copy, synthesis at 10.0 ns, the drop-in floorplan, scan, power grid, placement with spare cells, clock tree, repair, routing, extraction, the timing ECO stage and the GDS (outputs in `build/fast/`); `make fast-TARGET` runs a flow target on it (`fast-gpl`, `fast-clock-check`, `fast-correlation` and so on) |
 | `make place`, `make final` | the 1.0 flow: synthesis, floorplan, scan, power grid and placement, then clock tree, repair, routing, fill, extraction, the timing ECO stage and the GDS (outputs in `build/flow/`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the patch and the ECO stage on the 1.0 database, and the GDS (outputs in `build/eco/`) |
 | `make eco12` | release 1.2: the 1.2 copy, its synthesis, the plan, the spare rewiring, the routing of the changed nets with the rest held, the splice, extraction and checks, and the GDS (outputs in `build/eco12/`) |
 | `make compact` | release 1.3, the compact derivative: the 1.2 copy synthesized again with the derivative's wire fit, its floorplan, scan, power grid, placement with spare cells, clock tree, repair, routing, extraction, the timing ECO stage and the GDS (outputs in `build/compact/`); `make compact-TARGET` runs a flow target on it (`compact-gpl`, `compact-clock-check`, `compact-correlation`, `compact-rc-fit` and so on) |
-| `make handoff` | the 1.2 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.4` builds the speed grade's views in `build/handoff_1.4/`, `RELEASE=1.3` the compact derivative's in `build/handoff_1.3/`, and `RELEASE=1.1` and `RELEASE=1.0` the earlier ones in `build/handoff_1.1/` and `build/handoff_1.0/` |
-| `make signoff` | all five releases: each flow, the sign-off runs of 1.4, 1.3 and 1.2 (two side by side), and the project's own checks (scan shift, four-state reset, clock tree and SRAM pin slew on the 1.2, 1.3 and 1.4 layouts, the floorplan, correlation and feed-point checks and hand-off views of 1.3 and 1.4, the scan-enable proof and outline record of 1.4, the `LAST_TOTALS` and mutant proofs, the 1.2 hand-off views, the 1.0 floorplan and correlation checks, and the 1.0, 1.1, 1.2 and 1.3 base views); `make signoff-1.0` and `make signoff-1.1` run the earlier configurations |
+| `make handoff` | the 1.2 hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at ss, tt and ff, the powered netlist, SPEF per corner and the SDC of each mode (`make handoff-check` holds them to each other, the RTL ports and the die); `RELEASE=1.5` builds release 1.5's views in `build/handoff_1.5/`, `RELEASE=1.4` the speed grade's in `build/handoff_1.4/`, `RELEASE=1.3` the compact derivative's in `build/handoff_1.3/`, and `RELEASE=1.1` and `RELEASE=1.0` the earlier ones in `build/handoff_1.1/` and `build/handoff_1.0/` |
+| `make signoff` | all six releases: each flow, the sign-off runs of 1.4 and 1.5 side by side, and the project's own checks (scan shift, four-state reset, clock tree and SRAM pin slew on the 1.2 to 1.5 layouts, the floorplan, correlation and feed-point checks and hand-off views of 1.3, 1.4 and 1.5, the scan-enable proof of 1.4 and 1.5, the outline record, the gate enable and capture-cycle reports, SRAM duty and 1.5's power by unit, the `LAST_TOTALS` and mutant proofs, the 1.2 hand-off views, the 1.0 floorplan and correlation checks, and the 1.0 to 1.4 base views); `make signoff-1.0` to `make signoff-1.3` run the earlier configurations alone |
 
 `build/` is scratch space and may be a link to a folder outside the checkout.
 Every stage is redone when the content of its inputs changes.

@@ -98,7 +98,6 @@ step fast_lp_handoff make handoff handoff-check handoff-check-bad RELEASE=1.5
 step fast_lp_lef make fast-lp-lef-check
 step capture_hold make fast-capture-hold fast-lp-capture-hold
 step gate_enables make fast-gate-enables fast-lp-gate-enables
-step sram_duty make sram-duty fast-lp-sram-duty sram-duty-bad
 step hist_block make hist-block-test hist-block-test-bad
 step valley_stop make valley-stop-test valley-stop-test-bad
 
@@ -115,7 +114,12 @@ wait $fast_runs
 finish_signoff fast_signoff
 wait $lp_runs
 finish_signoff fast_lp_signoff
+
+# Reports that read the sign-off runs: 1.5's power by unit, and the SRAM duty of 1.4 and 1.5 beside
+# each run's SRAM power
 step fast_lp_power make power-breakdown POWER_RUN=build/signoff_fast_lp POWER_CONFIG=signoff/himalia_scl_fast_lp.toml
+step sram_duty make sram-duty sram-duty-bad POWER_RUN=build/signoff_fast
+step fast_lp_sram_duty make fast-lp-sram-duty POWER_RUN=build/signoff_fast_lp POWER_CONFIG=signoff/himalia_scl_fast_lp.toml
 
 echo
 for name in "${failures[@]}"; do

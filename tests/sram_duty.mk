@@ -2,7 +2,8 @@
 
 SRAM_DUTY_DIR := $(BUILD)/sram_duty
 SRAM_DUTY_SEED ?= 1
-POWER_RUN ?= $(BUILD)/signoff_fast_r25
+# The sign-off run to read: make signoff's run of the speed grade unless POWER_RUN names another
+POWER_RUN ?= $(BUILD)/signoff_fast
 POWER_CONFIG ?= signoff/himalia_scl_fast.toml
 SRAM_DUTY_COMPARE ?= $(POWER_RUN)
 POWER_BAD := tests/cases/power_breakdown_bad

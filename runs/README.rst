@@ -299,3 +299,13 @@ where the sign-off column names a run.
      - 0
      - 60.3% of 4.66 mm2, 45,685 cells
      - r28_closing.rst
+   * - r29
+     - b16b39d
+     - release 1.5: make signoff from a clean checkout (all 56 steps pass; 1.4 and 1.5 SIGNOFF PASS), --release SIGNOFF PASS
+     - +0.148
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 60.3% of 4.66 mm2, 45,685 cells
+     - r29_release.rst

@@ -7,10 +7,11 @@ within 1.3's power; **release 1.4**, the speed grade, the compact block with
 `clk_core` at 100 MHz (10.0 ns); **release 1.3**, the compact derivative at
 83.3 MHz (4.75 mm2); and **release 1.2** at the base outline (6.37 mm2). 1.4
 and 1.5 are drop-ins for 1.3: same die, pins, power pins and registers.
-Release 1.5's closing run ended SIGNOFF PASS (`runs/r28_closing.rst`); its
-release run from a clean checkout is recorded as `runs/r29_release.rst`
-once it has run. **Release 1.4 is signed off**: its closing run and its
-release run (`signoff run signoff/himalia_scl_fast.toml --release` from a
+**Release 1.5 is signed off**: its closing run and its release run
+(`signoff run signoff/himalia_scl_fast_lp.toml --release` from a clean
+checkout of b16b39d) both ended SIGNOFF PASS (`runs/r28_closing.rst`,
+`runs/r29_release.rst`). **Release 1.4 is signed off**: its closing run and
+its release run (`signoff run signoff/himalia_scl_fast.toml --release` from a
 clean checkout) both ended SIGNOFF PASS (`runs/r25_closing.rst`,
 `runs/r26_release.rst`).
 **1.2 and 1.3 are not signed off**: every check of
@@ -38,7 +39,12 @@ seven SRAMs that took the ungated clock, as the configuration
 `signoff/himalia_scl_fast_lp.toml` (`make fast-lp`, outputs in
 `build/fast_lp/`). Die, core, pins, power pins, macro places, registers
 (`ID` reads 0x53434C12), ports, clocks, modes and every other target are
-1.4's. Its figures come from the closing run r28 on the layout that `make
+1.4's. Release 1.5 is commit b16b39d (tag `release-1.5`). From a clean
+checkout of it beside the lock folder, with an empty build folder, `make
+signoff` rebuilt the same layout byte for byte and passed all its 56 steps
+with both sign-off runs, and `signoff run signoff/himalia_scl_fast_lp.toml
+--release` on its results ended **SIGNOFF PASS** with 30 checks passing,
+record among them (`runs/r29_release.rst`). Its figures come from the closing run r28 on the layout that `make
 fast-lp` builds at commit e194028, which ended **SIGNOFF PASS** with all 29
 checks passing (`runs/r28_closing.rst`), and from the project's checks on
 that layout, which all pass. The later commits build the same final DEF. The trials that led to it are in
@@ -405,8 +411,9 @@ outline are 1.0's (`[frozen]` in `signoff/himalia_scl_eco.toml`).
 
 ## Status
 
-The figures of release 1.5 come from commit e194028's layout (r28); those of
-1.4 from 9c93585's (r25, r26).
+The figures of release 1.5 come from commit e194028's layout (r28), which
+b16b39d rebuilds byte for byte (r29); those of 1.4 from 9c93585's (r25,
+r26).
 
 Closed:
 
@@ -419,7 +426,10 @@ Closed:
   on its layout, each with a bad case that must fail; its hand-off views
   (`make handoff RELEASE=1.5`), whose LEF has 1.3's size and pins; the
   review rows PR1 to PR4 (`doc/design_review.rst`); the measurements behind
-  it (power by unit, SRAM duty, gate enables, capture-cycle hold);
+  it (power by unit, SRAM duty, gate enables, capture-cycle hold); the
+  release run r29 (`--release`, clean checkout of b16b39d) ended SIGNOFF
+  PASS, and its `make signoff` rebuilt the 1.0 to 1.4 views to their
+  recorded checksums (1.5's are in `runs/r29_handoff.sha256`);
 * the speed grade (release 1.4): its retiming patches, constraints, drop-in
   floorplan and flow to GDS at 10.0 ns in 1.3's outline; every check of
   `himalia_scl_fast` passes, SIGNOFF PASS in the closing run r25 (layout
@@ -437,9 +447,9 @@ Closed:
   (`make hist-block-test`, with a bad case), and the valley search's stop,
   `valley_busy` and clears in every state, by another (`make
   valley-stop-test`, with two bad cases);
-* CI: 29 steps in 774 s at e0393c0 on a clean clone with an empty HOME
-  (28 steps in 771 s at the release commit 2108178, beside the release
-  build);
+* CI: 29 steps in 753 s at 4af82b6 on a clean clone with an empty HOME,
+  beside a release build (1.5's function checks and flow through the scan
+  chains in place of 1.4's);
 * the specification (`doc/interface.rst`), the plan with its budgets,
   floorplan, the 1.1 and 1.2 ECOs and the 1.3 compact derivative
   (`doc/plan.rst`), the review table with the 1.1 rows E1 to E5, the 1.2
@@ -471,9 +481,6 @@ Closed:
 Open (where it is a sign-off item, it stands in `signoff/pending` with its
 figure):
 
-* Power recovery: the release run of 1.5 from a clean checkout (`make
-  signoff`, then `signoff run signoff/himalia_scl_fast_lp.toml --release`)
-  is recorded in `runs/r29_release.rst` when it has run.
 * Power recovery: clock insertion 3.419 ns misses the aim of 0.1 ns under
   the 3.5 ns limit by 0.019 ns (skew 0.391 ns meets its aim); hold at ff has
   +0.012 ns on a scan input into the weight store's write data.

@@ -447,9 +447,9 @@ Closed:
   (`make hist-block-test`, with a bad case), and the valley search's stop,
   `valley_busy` and clears in every state, by another (`make
   valley-stop-test`, with two bad cases);
-* CI: 29 steps in 753 s at 4af82b6 on a clean clone with an empty HOME,
-  beside a release build (1.5's function checks and flow through the scan
-  chains in place of 1.4's);
+* CI: 29 steps in 713 s at 38cda58 on a clean clone with an empty HOME
+  (753 s at 4af82b6, beside a release build), with 1.5's function checks
+  and flow through the scan chains in place of 1.4's;
 * the specification (`doc/interface.rst`), the plan with its budgets,
   floorplan, the 1.1 and 1.2 ECOs and the 1.3 compact derivative
   (`doc/plan.rst`), the review table with the 1.1 rows E1 to E5, the 1.2

@@ -173,6 +173,7 @@ include eco/release_1_2/release.mk
 include flow/compact/compact.mk
 include fast/fast.mk
 include fast_lp/fast_lp.mk
+include base_lp/base_lp.mk
 include flow/handoff.mk
 include checks/mutant_proof.mk
 include checks/last_totals_proof.mk

@@ -89,3 +89,104 @@ $(foreach stage,floorplan scan power gpl stitch place cts repair grt route extra
     $(eval INPUTS_$(stage) += $(BLP_FILES)))
 
 endif
+
+# The drop-in's floorplan check must fail on the speed grade's bad case: the placed design with one pin
+# moved.
+ifeq ($(BASE_LP),1)
+floorplan-check-bad-blp: $(call stage_db,$(CHECKED_STAGE))
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/floorplan_bad_fast/mutate.tcl $(call floorplan_check,$(CHECKED_DEF),placed) \
+	        > $(LOGS)/floorplan_check_bad_blp.log 2>&1; then \
+	    echo "floorplan check passed the bad case"; exit 1; \
+	fi
+	@$(call expect_lines,$(LOGS)/floorplan_check_bad_blp.log,tests/cases/floorplan_bad_fast/expected.txt)
+endif
+
+#
+# Checks of the routed 1.6 layout that read it from outside the flow's make
+#
+.PHONY: base-lp-xcheck base-lp-xcheck-routed base-lp-xcheck-routed-bad base-lp-scan-enable-check \
+    base-lp-scan-enable-check-bad base-lp-lef-check base-lp-picture base-lp-gate-enables base-lp-capture-hold \
+    base-lp-sram-duty base-lp-power-breakdown
+base-lp-xcheck: $(BLP_SRC)/design.json
+	@echo "[base-lp-xcheck] running"
+	@RTL_FILES="$$(LC_ALL=C ls $(BLP_SRC)/rtl/*.sv)" tools/xcheck.sh $(BLP_DIR)/xcheck/xcheck.log
+
+blp_xcheck_routed = RTL_FILES="$(CELL_REF)/verilog/primitives.v $(CELL_REF)/verilog/sky130_fd_sc_hd.v \
+    $(BLP_FLOW_DIR)/final/$(DESIGN_TOP).v" tools/xcheck.sh $(1) +define+FUNCTIONAL "+define+UNIT_DELAY=\#1" \
+    -nospecify +scan_out_free
+
+base-lp-xcheck-routed: base-lp
+	@echo "[base-lp-xcheck-routed] running"
+	@$(call blp_xcheck_routed,$(BLP_DIR)/xcheck/routed.log)
+
+base-lp-xcheck-routed-bad: base-lp
+	@echo "[base-lp-xcheck-routed-bad] running"
+	@if $(call blp_xcheck_routed,$(BLP_DIR)/xcheck/routed_bad.log) $$(grep -v '^#' tests/cases/xcheck_bad/plusargs.txt); then \
+	    echo "four-state check passed the bad case"; exit 1; \
+	fi
+	@$(call expect_lines,$(BLP_DIR)/xcheck/routed_bad.log,tests/cases/xcheck_bad/expected.txt)
+
+blp_scan_enable_check = CHECK_DEF=$(BLP_FLOW_DIR)/final/$(DESIGN_TOP).def SETUP_DIR=$(BLP_FLOW_DIR)/setup CHECK_MUTATE=$(1) \
+    openroad -no_splash -exit checks/scan_enable_check.tcl > $(2) 2>&1
+
+base-lp-scan-enable-check: base-lp
+	@mkdir -p $(BLP_DIR)/logs
+	@if ! $(call blp_scan_enable_check,,$(BLP_DIR)/logs/scan_enable.log); then \
+	    grep -E "^(FAIL|scan enable check)" $(BLP_DIR)/logs/scan_enable.log; exit 1; fi
+	@grep "^scan enable check" $(BLP_DIR)/logs/scan_enable.log
+
+base-lp-scan-enable-check-bad: base-lp
+	@mkdir -p $(BLP_DIR)/logs
+	@if $(call blp_scan_enable_check,tests/cases/scan_enable_bad/mutate.tcl,$(BLP_DIR)/logs/scan_enable_bad.log); then \
+	    echo "scan enable check passed the bad case"; exit 1; fi
+	@$(call expect_lines,$(BLP_DIR)/logs/scan_enable_bad.log,tests/cases/scan_enable_bad/expected.txt)
+
+# The 1.6 LEF view must have 1.2's size and pins; the bad case is the speed grade's (make fast-lef-check-bad).
+base-lp-lef-check:
+	@$(MAKE) --no-print-directory handoff RELEASE=1.2 > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.6 > /dev/null
+	@python3 checks/lef_pins.py $(BUILD)/handoff/$(DESIGN_TOP).lef > $(BLP_DIR)/lef_1_2.txt
+	@python3 checks/lef_pins.py $(BUILD)/handoff_1.6/$(DESIGN_TOP).lef > $(BLP_DIR)/lef_1_6.txt
+	@diff $(BLP_DIR)/lef_1_2.txt $(BLP_DIR)/lef_1_6.txt && \
+	    echo "LEF: release 1.6 has 1.2's size and $$(grep -c '^pin' $(BLP_DIR)/lef_1_6.txt) pins"
+
+base-lp-picture: doc/images/routed_1_6.png
+doc/images/routed_1_6.png: $(BLP_FLOW_DIR)/final/$(DESIGN_TOP).def flow/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(BLP_DIR)/routed_picture.log 2>&1
+
+# Gate enables at placement and on the routed layout, and hold in a capture cycle, with 1.6's settings
+blp_gate_enable = GATE_FLOW_DIR=$(BLP_FLOW_DIR) GATE_STAGE=$(1) GATE_RC=$(BLP_RC) GATE_SETTINGS=flow/base_lp/settings \
+    GATE_REPORT=$(GATE_ENABLE_DIR)/base_lp_$(1).rpt $(call layout,flow/gate_enable_report.tcl,$(GATE_ENABLE_DIR)/base_lp_$(1).log)
+
+base-lp-gate-enables:
+	@mkdir -p $(GATE_ENABLE_DIR)
+	@for stage in place final; do \
+	    echo "[gate-enables] $(BLP_FLOW_DIR), $$stage"; \
+	    if ! $(call blp_gate_enable,$$stage); then \
+	        grep -h "FAIL" $(GATE_ENABLE_DIR)/base_lp_$$stage.log || tail -n 20 $(GATE_ENABLE_DIR)/base_lp_$$stage.log; exit 1; \
+	    fi; \
+	    awk '/^== Gates by group/ { shown = 1 } /^== Enables/ { shown = 0 } /^== Flag port budget/ { shown = 1 } \
+	        /^== Worst path/ { shown = 0 } shown' $(GATE_ENABLE_DIR)/base_lp_$$stage.rpt; \
+	done
+
+base-lp-capture-hold:
+	@mkdir -p $(CAPTURE_HOLD_DIR)
+	@echo "[capture-hold] $(BLP_FLOW_DIR), $(CAPTURE_CORNER)"
+	@if ! CAPTURE_SETTINGS=flow/base_lp/settings $(call capture_hold,$(BLP_FLOW_DIR),base_lp_$(CAPTURE_CORNER)); then \
+	    grep -h "FAIL" $(CAPTURE_HOLD_DIR)/base_lp_$(CAPTURE_CORNER).log || tail -n 20 $(CAPTURE_HOLD_DIR)/base_lp_$(CAPTURE_CORNER).log; \
+	    exit 1; \
+	fi
+	@awk '/^== Hold by clock pair/ { shown = 1 } /^== Endpoints below 0/ { shown = 0 } shown' $(CAPTURE_HOLD_DIR)/base_lp_$(CAPTURE_CORNER).rpt
+
+# Power by class, unit and SRAM from 1.6's sign-off run, and the SRAM duty on 1.6's workload run
+BLP_POWER_RUN ?= $(BUILD)/signoff_base_lp
+base-lp-power-breakdown:
+	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BLP_POWER_RUN) POWER_CONFIG=signoff/himalia_scl_base_lp.toml
+
+base-lp-sram-duty: $(BLP_SRC)/design.json
+	@$(MAKE) --no-print-directory sram-duty-run-blp POWER_RUN=$(BLP_POWER_RUN) POWER_CONFIG=signoff/himalia_scl_base_lp.toml
+
+.PHONY: sram-duty-run-blp
+sram-duty-run-blp:
+	$(call sram_duty_run,base_lp,$(BLP_SRC))

@@ -4,7 +4,11 @@
 set flow_scripts [file dirname [file normalize [info script]]]
 source [file join $flow_scripts settings floorplan.tcl]
 source [file join $flow_scripts settings timing.tcl]
-source [file join $flow_scripts fast settings timing.tcl]
+# A release's own timing settings (CAPTURE_SETTINGS, a settings folder) follow the base's; the speed
+# grade's by default.
+set settings_folder [file join $flow_scripts fast settings]
+if {[info exists env(CAPTURE_SETTINGS)] && $env(CAPTURE_SETTINGS) ne ""} { set settings_folder $env(CAPTURE_SETTINGS) }
+source [file join $settings_folder timing.tcl]
 source [file join $flow_scripts scenes.tcl]
 
 proc fail {message} {
@@ -57,11 +61,14 @@ set shift_sdc [dict get $::timing(modes) shift]
 set channel [open $shift_sdc r]
 set text [read $channel]
 close $channel
-set edits [list \
-    {(?n)^set_case_analysis 1 \[get_ports scan_en\].*$} {set_case_analysis 0 [get_ports scan_en] ;# capture, flops take D} \
-    {(?n)^set_false_path -hold -from \[all_registers\] -to \$scan_data_pins.*$} {# capture keeps the hold checks on D}]
-foreach {pattern replacement} $edits {
-    if {[regsub -all $pattern $text $replacement text] != 1} { fail "$shift_sdc has no single line matching {$pattern}" }
+set pattern {(?n)^set_case_analysis 1 \[get_ports scan_en\].*$}
+if {[regsub -all $pattern $text {set_case_analysis 0 [get_ports scan_en] ;# capture, flops take D} text] != 1} {
+    fail "$shift_sdc has no single line matching {$pattern}"
+}
+# The base shift constraints keep the hold checks on D, so they have no such line.
+set pattern {(?n)^set_false_path -hold -from \[all_registers\] -to \$scan_data_pins.*$}
+if {[regsub -all $pattern $text {# capture keeps the hold checks on D} text] > 1} {
+    fail "$shift_sdc has more than one line matching {$pattern}"
 }
 if {![regexp {(?n)^set_case_analysis 1 \[get_ports scan_mode\]} $text]} { fail "$shift_sdc does not hold scan_mode at 1" }
 

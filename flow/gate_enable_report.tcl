@@ -5,7 +5,11 @@ set flow_scripts [file dirname [file normalize [info script]]]
 source [file join $flow_scripts settings floorplan.tcl]
 source [file join $flow_scripts settings place.tcl]
 source [file join $flow_scripts settings timing.tcl]
-source [file join $flow_scripts fast settings timing.tcl]
+# A release's own timing settings (GATE_SETTINGS, a settings folder) follow the base's; the speed
+# grade's by default.
+set settings_folder [file join $flow_scripts fast settings]
+if {[info exists env(GATE_SETTINGS)] && $env(GATE_SETTINGS) ne ""} { set settings_folder $env(GATE_SETTINGS) }
+source [file join $settings_folder timing.tcl]
 source [file join $flow_scripts scenes.tcl]
 
 proc fail {message} {

@@ -2,7 +2,8 @@
 
 .PHONY: handoff handoff-check handoff-check-bad
 
-# Release 1.2, the default, hands off the metal-only ECO layout at the base outline; RELEASE=1.5 the
+# Release 1.2, the default, hands off the metal-only ECO layout at the base outline; RELEASE=1.6 release
+# 1.5's design in 1.2's outline (make base-lp), RELEASE=1.5 the
 # power-recovery layout (make fast-lp), RELEASE=1.4 the speed grade's layout (make fast), RELEASE=1.3
 # the compact derivative's layout (make compact), RELEASE=1.1 the image-totals ECO layout and
 # RELEASE=1.0 the frozen 1.0 layout.
@@ -25,8 +26,11 @@ HANDOFF_DIR := $(BUILD)/handoff_1.4
 else ifeq ($(RELEASE),1.5)
 HANDOFF_FLOW := $(LP_FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff_1.5
+else ifeq ($(RELEASE),1.6)
+HANDOFF_FLOW := $(BLP_FLOW_DIR)
+HANDOFF_DIR := $(BUILD)/handoff_1.6
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
 endif
 # The speed grade's views, and release 1.5's, come from its own constraints, with its settings read as
 # its stages read them.
@@ -34,6 +38,10 @@ ifneq ($(filter $(RELEASE),1.4 1.5),)
 HANDOFF_CONSTRAINTS := constraints/fast
 HANDOFF_FUNC_SDC := constraints/fast/func.sdc
 handoff_layout = FAST_STAGE=$(1) FAST_RC=$(FAST_RC) $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/fast/run.tcl > $(2) 2>&1
+else ifeq ($(RELEASE),1.6)
+HANDOFF_CONSTRAINTS := constraints
+HANDOFF_FUNC_SDC := constraints/func.sdc
+handoff_layout = BLP_STAGE=$(1) BLP_RC=$(BLP_RC) $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/base_lp/run.tcl > $(2) 2>&1
 else
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_FUNC_SDC := constraints/func.sdc

@@ -190,3 +190,23 @@ base-lp-sram-duty: $(BLP_SRC)/design.json
 .PHONY: sram-duty-run-blp
 sram-duty-run-blp:
 	$(call sram_duty_run,base_lp,$(BLP_SRC))
+
+# The 1.5 base: the views of the rebuilt 1.5 layout must be release 1.5's (runs/r29_handoff.sha256), the
+# GDS aside, as for 1.4
+BASE_SUMS_1_5 := runs/r29_handoff.sha256
+.PHONY: base-check-1.5 base-check-1.5-bad
+base-check-1.5: $(LP_SRC)/design.json
+	@$(lp_make) final > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.5
+	@cd $(BUILD)/handoff_1.5 && sha256sum --strict -c $(CURDIR)/$(BASE_SUMS_1_5)
+
+base-check-1.5-bad: $(LP_SRC)/design.json
+	@$(lp_make) final > /dev/null
+	@$(MAKE) --no-print-directory handoff RELEASE=1.5 > /dev/null
+	@mkdir -p $(LOGS)
+	@sed '1s/^./0/' $(BASE_SUMS_1_5) > $(LOGS)/base_check_1_5_bad.sha256
+	@if (cd $(BUILD)/handoff_1.5 && sha256sum --strict -c $(CURDIR)/$(LOGS)/base_check_1_5_bad.sha256) \
+	        > $(LOGS)/base_check_1_5_bad.log 2>&1; then \
+	    echo "base check passed the bad case"; exit 1; \
+	fi
+	@grep -F "FAILED" $(LOGS)/base_check_1_5_bad.log

@@ -47,11 +47,11 @@ background_signoff() {
 background_pids=()
 background_names=()
 
-# Release 1.5, power recovery: the function checks of its sources (lock, design description, bench,
-# mutants and coverage) run beside the rest. The earlier releases' function checks are left to make
-# signoff, which signs off 1.4 in full and keeps the others' views to their records.
-step fast_lp_src make fast-lp-src
-background_signoff fast_lp_function signoff/himalia_scl_fast_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff_fast_lp_ci
+# Release 1.6: the function checks of its sources (lock, design description, bench, mutants and
+# coverage) run beside the rest. The earlier releases' function checks are left to make signoff,
+# which signs off 1.4 and 1.5 in full and keeps the others' views to their records.
+step base_lp_src make base-lp-src
+background_signoff base_lp_function signoff/himalia_scl_base_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff_base_lp_ci
 
 # Release 1.0: the model, its vectors, the flow through global placement and the project's own checks
 step model python3 model/test_model.py
@@ -96,6 +96,14 @@ step fast_lp_flow make fast-lp-gpl
 step fast_lp_floorplan_check make fast-lp-floorplan-check fast-lp-floorplan-check-bad-fast CHECKED_STAGE=stitch
 step fast_lp_xcheck make fast-lp-xcheck
 signoff_step fast_lp_early signoff/himalia_scl_fast_lp.toml --early build/fast_lp/flow/stitch/himalia_scl.def --out build/signoff_fast_lp_early
+
+# Release 1.6 through global placement and the scan chains: the floorplan check against 1.2's outline
+# record with its bad case (a moved pin), the reset check of its RTL and sign-off's early checks on the
+# stitched DEF
+step base_lp_flow make base-lp-gpl
+step base_lp_floorplan_check make base-lp-floorplan-check base-lp-floorplan-check-bad-blp CHECKED_STAGE=stitch
+step base_lp_xcheck make base-lp-xcheck
+signoff_step base_lp_early signoff/himalia_scl_base_lp.toml --early build/base_lp/flow/stitch/himalia_scl.def --out build/signoff_base_lp_early
 
 # The background runs
 for index in "${!background_pids[@]}"; do

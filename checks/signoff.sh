@@ -1,6 +1,7 @@
 #!/bin/bash
-# The six releases to GDS, the sign-off runs of the speed grade (release 1.4) and of power recovery
-# (release 1.5), and the project's own checks; every step runs, and the summary says which failed.
+# The seven releases to GDS, the sign-off runs of the speed grade (release 1.4), of power recovery
+# (release 1.5) and of its drop-in for 1.2 (release 1.6), and the project's own checks; every step
+# runs, and the summary says which failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 failures=()
@@ -40,17 +41,21 @@ step compact_flow make compact
 step fast_flow make fast
 # Release 1.5, power recovery: the speed grade with its SRAM and register clocks gated
 step fast_lp_flow make fast-lp
+# Release 1.6: release 1.5's design in 1.2's outline at 12.0 ns
+step base_lp_flow make base-lp
 
 # The sign-off runs only read what the flows built, so they run beside the checks. Each takes about
-# 15 GB of the machine's 47 GB, so 1.4 and 1.5 go side by side. The earlier releases' verdicts stand
-# from their release runs while their base checks below find their views unchanged; their
-# configurations stay runnable alone (make signoff-1.0 to signoff-1.3).
-echo "== fast_signoff: signoff run of the speed grade's configuration, in the background"
-signoff run signoff/himalia_scl_fast.toml --out build/signoff_fast > build/signoff_logs/fast_signoff.log 2>&1 &
+# 15 GB of the machine's 47 GB, so two go side by side: 1.6 in one place, and 1.5 then 1.4 in the
+# other. The earlier releases' verdicts stand from their release runs while their base checks below
+# find their views unchanged; their configurations stay runnable alone (make signoff-1.0 to
+# signoff-1.3).
+echo "== base_lp_signoff: signoff run of release 1.6's configuration, in the background"
+signoff run signoff/himalia_scl_base_lp.toml --out build/signoff_base_lp > build/signoff_logs/base_lp_signoff.log 2>&1 &
+blp_runs=$!
+echo "== fast_lp_signoff, fast_signoff: signoff runs of 1.5's and then 1.4's configuration, in the background"
+{ signoff run signoff/himalia_scl_fast_lp.toml --out build/signoff_fast_lp > build/signoff_logs/fast_lp_signoff.log 2>&1
+  signoff run signoff/himalia_scl_fast.toml --out build/signoff_fast > build/signoff_logs/fast_signoff.log 2>&1; } &
 fast_runs=$!
-echo "== fast_lp_signoff: signoff run of the power-recovery configuration, in the background"
-signoff run signoff/himalia_scl_fast_lp.toml --out build/signoff_fast_lp > build/signoff_logs/fast_lp_signoff.log 2>&1 &
-lp_runs=$!
 
 # Release 1.2's layout
 step eco12_scan_shift make eco12-scan-check
@@ -96,8 +101,21 @@ step fast_lp_correlation make fast-lp-correlation fast-lp-correlation-bad
 step fast_lp_feed_points make fast-lp-feed-points-check
 step fast_lp_handoff make handoff handoff-check handoff-check-bad RELEASE=1.5
 step fast_lp_lef make fast-lp-lef-check
-step capture_hold make fast-capture-hold fast-lp-capture-hold
-step gate_enables make fast-gate-enables fast-lp-gate-enables
+
+# Release 1.6's layout, against 1.2's outline record, which must be this build's 1.2 layout; the
+# feed points of signoff/himalia_scl.base_power.toml hold since the floorplan check finds 1.2's grid
+step base_lp_outline make base-lp-outline-check
+step base_lp_floorplan make base-lp-floorplan-check base-lp-floorplan-check-bad-blp
+step base_lp_scan_shift make base-lp-scan-check base-lp-scan-check-bad
+step base_lp_scan_enable make base-lp-scan-enable-check base-lp-scan-enable-check-bad
+step base_lp_four_state make base-lp-xcheck base-lp-xcheck-routed base-lp-xcheck-routed-bad
+step base_lp_clock_tree make base-lp-clock-check base-lp-clock-check-bad
+step base_lp_sram_slew make base-lp-sram-slew-check base-lp-sram-slew-check-bad
+step base_lp_correlation make base-lp-correlation base-lp-correlation-bad
+step base_lp_handoff make handoff handoff-check handoff-check-bad RELEASE=1.6
+step base_lp_lef make base-lp-lef-check
+step capture_hold make fast-capture-hold fast-lp-capture-hold base-lp-capture-hold
+step gate_enables make fast-gate-enables fast-lp-gate-enables base-lp-gate-enables
 step hist_block make hist-block-test hist-block-test-bad
 step valley_stop make valley-stop-test valley-stop-test-bad
 
@@ -109,17 +127,21 @@ step base_views_1_1 make base-check-1.1 base-check-1.1-bad
 step base_views_1_2 make base-check-1.2 base-check-1.2-bad
 step base_views_1_3 make base-check-1.3 base-check-1.3-bad
 step base_views_1_4 make base-check-1.4 base-check-1.4-bad
+step base_views_1_5 make base-check-1.5 base-check-1.5-bad
 
+wait $blp_runs
+finish_signoff base_lp_signoff
 wait $fast_runs
-finish_signoff fast_signoff
-wait $lp_runs
 finish_signoff fast_lp_signoff
+finish_signoff fast_signoff
 
-# Reports that read the sign-off runs: 1.5's power by unit, and the SRAM duty of 1.4 and 1.5 beside
-# each run's SRAM power
+# Reports that read the sign-off runs: power by unit of 1.5 and 1.6, and the SRAM duty of 1.4, 1.5 and
+# 1.6 beside each run's SRAM power
 step fast_lp_power make power-breakdown POWER_RUN=build/signoff_fast_lp POWER_CONFIG=signoff/himalia_scl_fast_lp.toml
+step base_lp_power make base-lp-power-breakdown
 step sram_duty make sram-duty sram-duty-bad POWER_RUN=build/signoff_fast
 step fast_lp_sram_duty make fast-lp-sram-duty POWER_RUN=build/signoff_fast_lp POWER_CONFIG=signoff/himalia_scl_fast_lp.toml
+step base_lp_sram_duty make base-lp-sram-duty
 
 echo
 for name in "${failures[@]}"; do

@@ -13,3 +13,4 @@ set ::timing(hold_padding_off) {grt}
 # so that its ECO round's 0.04 ns left +0.012 ns. The round here repairs hold up to 0.06 ns on the
 # flow's extraction, which allows for that difference and aims at +0.03 ns at sign-off.
 set ::timing(eco_hold_margin) 0.06
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} { set ::timing(eco_hold_margin) $::env(ECO_HOLD_MARGIN) }

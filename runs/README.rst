@@ -309,3 +309,23 @@ where the sign-off column names a run.
      - 0
      - 60.3% of 4.66 mm2, 45,685 cells
      - r29_release.rst
+   * - r30
+     - 8020391
+     - release 1.6: function checks on its sources before any layout (26 of 30, 15 of 20, the draw and verdicts of 1.5), two tree trials to GDS, the ECO hold target tried at 0.04 ns, a trial sign-off (29 of 30, record not yet written) and 1.2's power measured again
+     - +1.179
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 45.3% of 6.26 mm2, 41,411 cells
+     - r30_base_lp.rst
+   * - r31
+     - e36357a
+     - release 1.6 closing run (--record): SIGNOFF PASS, 29 checks, power 90.0 mW; every project check passes
+     - +1.179
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 45.3% of 6.26 mm2, 41,411 cells
+     - r31_closing.rst

@@ -351,3 +351,25 @@ Release 1.4), so global route sees them without it; their margin of
 A trial that also kept the repair stage's hold repair from padding passed
 as well (place +0.730, repair +0.586 ns), with more ECO cells (289); it was
 not taken, since global route alone was the cause.
+
+Release 1.6 in the base outline
+-------------------------------
+
+Release 1.6 lays out release 1.5's netlist, resynthesized at 12.0 ns, in
+1.2's outline with the base's wire values and stage margins, which were
+fitted to 1.0's layout. The netlist differs from 1.0's (retimed paths, the
+SRAM gates, fewer repair buffers), so ``make base-lp-correlation`` ran on
+its closing layout before any fit of its own (runs r30, r31)::
+
+    endpoint slack: worst -0.168 ns at scan_out[7] (limit 0.30 ns), 0 of 200 over, mean +0.016 ns
+    wire capacitance: estimated 600.8 pF, extracted 600.7 pF, +0.0% (limit 5%)
+    stage place, 176 functional: slack above extracted by up to +0.262 ns at u_flag_out.entry[1][66]$_DFFE_PP_/D, below by up to -0.901 ns (margin 0.85 ns), 0 over
+    stage repair, 176 functional: slack above extracted by up to +0.257 ns at u_valley_search.valley_offset[15]$_DFFE_PP_/D, below by up to -0.013 ns (margin 0.70 ns), 0 over
+    stage grt, 176 functional: slack above extracted by up to +0.061 ns at u_cam_fifo.entry[7][12]$_DFFE_PP_/D, below by up to -0.064 ns (margin 0.25 ns), 0 over
+    stage grt, 24 scan-data: slack above extracted by up to +0.182 ns at u_weight_store.bank_p0_wdata[2][0]$_DFF_P_/SCD, below by up to -0.169 ns (margin 0.25 ns), 0 over
+    correlation check: passed
+
+The base fit holds, so 1.6 has none of its own. Global route repairs hold
+only below the margin, as in the speed grade, which keeps delay cells off
+shared setup segments; the scan inputs keep the base margin of 0.25 ns,
+since the base flow repairs their hold at global route.

@@ -12,9 +12,10 @@ as an ECO on the 1.0 block, MR1 to MR5 from that of release 1.2, the
 revision and the search status as a metal-only ECO on the 1.1 block, CR1
 to CR3 from that of release 1.3, the compact derivative (the 1.2 design laid
 out again in a 3:2 outline at 60%), SR1 to SR5 from that of release 1.4,
-the speed grade (the compact block with ``clk_core`` at 10.0 ns), and PR1 to
+the speed grade (the compact block with ``clk_core`` at 10.0 ns), PR1 to
 PR4 from that of release 1.5, power recovery (the speed grade within 1.3's
-power). The last column gives the testbench run
+power), and BR1 to BR4 from that of release 1.6 (release 1.5's design in
+1.2's outline at 12.0 ns, a drop-in for 1.2). The last column gives the testbench run
 (``+test=NAME``) or flow check that covers the finding.
 
 .. list-table::
@@ -496,3 +497,48 @@ power). The last column gives the testbench run
        ``u_line_buffer.ram_p0_addr`` is now set aside as an idle SRAM pin
        and redrawn, r27) and the closing run's mutant check (the same
        figures, r28)
+   * - BR1
+     - The base floorplan script sizes the core from the netlist it is
+       given. 1.5's netlist has 106 more scan flops than 1.0's, which would
+       widen the core by three or four sites, to at least 3084.76 x
+       2064.48 um (6,368,423 um2) against the goal of at most 6,366,600 um2,
+       and move the macros and pins. The base script places no spares.
+     - critical
+     - 1.6's floorplan script reads 1.2's die, core, rows, macro places and
+       pins from a record of 1.2's routed layout, global placement keeps the
+       pins, and the base grid script draws the grid on the same outline.
+       Spares stand on the compact derivative's grid at a pitch of 250 um.
+     - ``make base-lp-floorplan-check`` with its bad case (``flag_ready``
+       moved 10 um), ``make base-lp-outline-check`` (the record equals this
+       build's 1.2 layout) and the hand-off LEF of 1.6 against 1.2's (r31)
+   * - BR2
+     - The plan and the new limits file's comment quoted r11's die
+       (3083.84 um wide) instead of 1.2's (3083.38 um). A layout one site
+       wider still meets the die goal, so only the drop-in checks would see
+       it.
+     - low
+     - The outline is taken only from 1.2's record (3083.38 x 2064.48 um).
+       The base limits file's comment keeps r11's figure.
+     - the floorplan check against 1.2's record (r30, r31)
+   * - BR3
+     - 1.5's specification states ``clk_core`` at 100 MHz, the last row's
+       23 edges as 230 ns and a read of ``valley_busy`` 5,000 cycles (50 us)
+       after a clear's OKAY. At 12.0 ns 5,000 cycles take 60 us, so software
+       that polls at 50 us reads the bit at cycle 4,167.
+     - serious
+     - 1.6 keeps 1.5's RTL byte for byte, and a specification patch of its
+       own states 83.3 MHz, 276 ns and 60 us.
+     - the design check reads the patched specification in the early and
+       closing runs (r30, r31); make compares 1.6's RTL with 1.5's when it
+       builds the copy
+   * - BR4
+     - At a bench period of exactly 12.0 ns ``hclk`` rises only 1.2, 5.2 or
+       9.2 ns after a ``clk_core`` edge, and 1.5 met the mutant bar exactly
+       at 9.95 ns. A survivor caught only at another phase would have no
+       remedy inside the release.
+     - serious
+     - The bench runs at 11.95 ns with the constraints at 12.0 ns, and the
+       lock, design, bench, mutant and coverage checks ran before any
+       layout.
+     - the early run (26 of 30, 15 of 20, the same 56 mutants and verdicts
+       as 1.5's release run, r30) and the closing run's mutant check (r31)

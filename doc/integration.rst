@@ -18,8 +18,11 @@ the 1.2 design laid out again in a smaller die, with the same ports, clocks,
 registers and budgets but its own outline, pin places, power straps, clock
 tree and spare cells (see Release 1.3). Release 1.4 is the speed grade: the
 compact block with ``clk_core`` at 100 MHz, in 1.3's die, pins and power
-pins (see Release 1.4). A chip takes one of them: 1.2 at the base outline,
-or 1.3 or 1.4 at the compact one.
+pins (see Release 1.4). Release 1.5 is the speed grade with its SRAM
+clocks gated, in the same outline (see Release 1.5), and release 1.6 is
+1.5's design at 83.3 MHz in 1.2's outline, die, pins and power pins (see
+Release 1.6). A chip takes one of them: 1.2 or 1.6 at the base outline, or
+1.3, 1.4 or 1.5 at the compact one.
 
 Ports
 -----
@@ -1927,3 +1930,370 @@ microns against 1.4's. The places of the tie cells are (um):
    * - 57
      - 855.6
      - 1137.0
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's design laid out in 1.2's outline with
+``clk_core`` at 12.0 ns, configuration ``himalia_scl_base_lp``. It is a
+drop-in for 1.2: the die (3083.38 x 2064.48 um), core, rows, macro places,
+signal pins, power pins and grid are 1.2's, the project's floorplan check
+holds them to a record of 1.2's routed layout, and its LEF view has 1.2's
+size and 256 pins. Registers (``ID`` 0x53434C12), ports, modes, resets,
+clocks and port budgets are 1.2's, and the behaviour at every port is 1.5's
+at 83.3 MHz (Himalia-SCL interface, as patched for 1.6: the last row's
+flags 23 edges, 276 ns, after the image's last beat, and ``valley_busy``
+reads 0 from 5,000 cycles, 60 us, after a clear). ``make handoff
+RELEASE=1.6`` builds its views into ``build/handoff_1.6/``. The static IR
+feed points are 1.2's (``signoff/himalia_scl.base_power.toml``), since the
+grid is.
+
+SRAM clock gates
+^^^^^^^^^^^^^^^^
+
+The gates are 1.5's: each of the seven SRAMs that took ``clk_core``
+directly in 1.2 has a latch-based gate (sky130_fd_sc_hd__sdlclkp_4) in its
+wrapper that drives both of its clock pins, open on a cycle in which either
+port is enabled and always in scan (``scan_en || scan_mode``). The
+histogram's two macros keep the unit's own gate, as in 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - SRAM
+     - gate enable
+     - duty on the workload
+   * - ``u_weight_store.u_bank0`` to ``u_bank3``
+     - ``bank_p0_en[k] || bank_p1_en[k]``
+     - 3.02 to 3.03%
+   * - ``u_line_buffer.u_ram0``, ``u_ram1``
+     - ``ram_p0_en[k] || ram_p1_en[k]``
+     - 4.97%, 5.00%
+   * - ``u_decision.u_site_table``
+     - ``table_p0_en || table_p1_en``
+     - 2.02%
+   * - ``u_histogram.u_hist0``, ``u_hist1``
+     - the histogram unit's gate, as in 1.2
+     - 2.74%, 2.72%
+
+Duties are from ``make base-lp-sram-duty`` on the workload at 11.95 ns.
+The worst enable path has +7.98 ns at ss on the routed layout
+(``u_weight_store.u_bank2``'s second copy, from ``bank_p0_en[2]``), and the
+units' own gates +7.79 ns (``make base-lp-gate-enables``, flow's
+extraction). As in 1.5, a copy of each gate stands at each of its macro's
+two clock pins and hangs on a leaf of the main tree, so the gate's delay is
+part of the macro pins' insertion delay below.
+
+Clock, power and timing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The closing run r31 and the project's checks on its layout, beside 1.2's
+closing run r17:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.2 (r17)
+     - 1.6 (r31)
+   * - ``clk_core`` insertion at ss
+     - 2.678 to 3.262 ns
+     - 2.900 to 3.269 ns
+   * - skew at ss, tt, ff
+     - 0.583, 0.292, 0.179 ns
+     - 0.370, 0.198, 0.148 ns
+   * - worst setup at ss
+     - +0.539 ns (``u_regs.hist_base[1]`` to ``u_histogram``)
+     - +1.179 ns (scan data into ``u_ahb_slave``), register to register
+       +1.12 ns (flow's extraction)
+   * - worst hold at ff
+     - +0.051 ns (``cam_data[43]``)
+     - +0.091 ns (``cam_data[2]``)
+   * - ``flag_ready`` to its registers at ss
+     -
+     - +1.66 ns (flow's extraction)
+   * - static IR, ``VDD`` and ``VSS``
+     - 0.34%, 0.36%
+     - 0.27%, 0.27%
+   * - power on the workload, tt
+     - 124.4 mW (124.36 measured again in r30)
+     - 90.0 mW
+   * - of which added for the IR check, 6.0 mW on each SRAM
+     - 54.0 mW
+     - 54.0 mW
+   * - of which the SRAMs' own views
+     - 29.5 mW
+     - 2.0 mW
+   * - of which standard cells
+     - 40.9 mW
+     - 34.0 mW
+   * - by class: internal, switching, leakage
+     - 56.26, 13.96, 0.14 mW
+     - 26.71, 9.19, 0.14 mW
+   * - by class: clock, sequential, combinational, macro
+     - 12.11, 21.73, 7.06, 83.47 mW
+     - 11.97, 21.04, 1.02, 56.01 mW
+
+By unit (mW, ``make base-lp-power-breakdown``; 1.2 from r30's power run on
+the rebuilt 1.2 layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - 1.2
+     - 1.6
+   * - clock tree (layout)
+     - 12.06
+     - 11.81
+   * - ``u_line_buffer``
+     - 7.26
+     - 7.06
+   * - ``u_weight_store``
+     - 5.93
+     - 5.55
+   * - repair buffers (layout)
+     - 5.37
+     - 0.64
+   * - ``u_decision``
+     - 2.37
+     - 2.35
+   * - ``u_cam_fifo``
+     - 1.97
+     - 1.97
+   * - logic without a unit name
+     - 1.64
+     - 0.35
+   * - other units and cells
+     - 4.29
+     - 4.30
+
+The power figure takes a gated SRAM edge as no edge. In silicon an idle
+edge would still toggle the macro's own clock buffers and input registers,
+which the SRAM's view does not price apart from an access, so the chip's
+saving is smaller than the 27 mW that the views give. The standard cells'
+fall of 6.9 mW is mostly the logic and buffers behind the SRAM read data,
+whose values no longer change on idle cycles in the activity run. The
+chip's power budget should allow for both.
+
+Capture cycles
+^^^^^^^^^^^^^^
+
+Unlike 1.4 and 1.5, 1.6 keeps 1.2's shift constraints, which check hold on
+the scan flops' D pins, so the layout repairs hold between the clocks in a
+capture cycle. The capture-cycle report on the 1.6 layout (``make
+base-lp-capture-hold``, ff) finds every pair met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 40
+
+   * - from
+     - to
+     - endpoints
+     - worst (ns)
+     - worst endpoint
+   * - ``clk_core``
+     - ``clk_cam``
+     - 30
+     - +1.014
+     - ``u_cam_in.u_copy_sync.sync_stage1``
+   * - ``clk_core``
+     - ``hclk``
+     - 34
+     - +0.834
+     - ``u_ahb_slave.ahb_hrdata[25]``
+   * - ``clk_cam``
+     - ``clk_core``
+     - 41
+     - +0.310
+     - ``u_core_sees_cam_reset.sync_stage1``
+   * - ``clk_cam``
+     - ``hclk``
+     - 8
+     - +20.400
+     - ``u_ahb_sees_core_reset.sync_stage1`` (scan data)
+   * - ``hclk``
+     - ``clk_core``
+     - 60
+     - +0.294
+     - ``u_regs.st_ahb_wdata[26]``
+
+So the three clocks of 1.6 may share one capture, as long as at the
+block's pins ``clk_core`` comes no more than 0.310 ns after ``clk_cam`` and
+no more than 0.294 ns after ``hclk``, and ``clk_cam`` and ``hclk`` come no
+more than 1.014 and 0.834 ns after ``clk_core``.
+
+Spare cells
+^^^^^^^^^^^
+
+On the compact derivative's grid with a pitch of 250 um: 51 clusters (48 on
+the grid, 3 for units that the grid leaves out of reach), 459 cells, 1.1%
+of the 41,411 placed cells. Every unit has a cluster within 122 um of its
+cells (``u_core_sees_ahb_pin``). None is used. The clusters are not 1.2's:
+a change made for 1.2 on its spares does not carry over. The places of the
+tie cells are (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - cluster
+     - x
+     - y
+   * - 0
+     - 130.2
+     - 130.6
+   * - 1
+     - 384.6
+     - 130.6
+   * - 2
+     - 644.0
+     - 136.0
+   * - 3
+     - 886.0
+     - 130.6
+   * - 4
+     - 1134.4
+     - 133.3
+   * - 5
+     - 1388.3
+     - 133.3
+   * - 6
+     - 1633.5
+     - 130.6
+   * - 7
+     - 1887.8
+     - 133.3
+   * - 8
+     - 2140.8
+     - 136.0
+   * - 9
+     - 138.5
+     - 386.2
+   * - 10
+     - 380.9
+     - 383.5
+   * - 11
+     - 632.0
+     - 386.2
+   * - 12
+     - 138.5
+     - 636.5
+   * - 13
+     - 2380.5
+     - 631.0
+   * - 14
+     - 2636.7
+     - 633.8
+   * - 15
+     - 2882.8
+     - 631.0
+   * - 16
+     - 135.2
+     - 881.3
+   * - 17
+     - 878.6
+     - 884.0
+   * - 18
+     - 1126.5
+     - 884.0
+   * - 19
+     - 1380.9
+     - 884.0
+   * - 20
+     - 1635.3
+     - 889.4
+   * - 21
+     - 1885.5
+     - 881.3
+   * - 22
+     - 2133.9
+     - 881.3
+   * - 23
+     - 2377.3
+     - 881.3
+   * - 24
+     - 132.5
+     - 1137.0
+   * - 25
+     - 889.6
+     - 1139.7
+   * - 26
+     - 1137.6
+     - 1134.2
+   * - 27
+     - 1392.4
+     - 1134.2
+   * - 28
+     - 1637.6
+     - 1134.2
+   * - 29
+     - 1882.8
+     - 1131.5
+   * - 30
+     - 2141.3
+     - 1134.2
+   * - 31
+     - 2381.4
+     - 1134.2
+   * - 32
+     - 137.5
+     - 1384.5
+   * - 33
+     - 2389.2
+     - 1387.2
+   * - 34
+     - 2631.2
+     - 1387.2
+   * - 35
+     - 2887.0
+     - 1387.2
+   * - 36
+     - 135.2
+     - 1632.0
+   * - 37
+     - 379.0
+     - 1634.7
+   * - 38
+     - 642.2
+     - 1632.0
+   * - 39
+     - 130.2
+     - 1882.2
+   * - 40
+     - 374.9
+     - 1885.0
+   * - 41
+     - 638.0
+     - 1882.2
+   * - 42
+     - 887.8
+     - 1885.0
+   * - 43
+     - 1134.8
+     - 1882.2
+   * - 44
+     - 1380.9
+     - 1887.7
+   * - 45
+     - 1636.7
+     - 1885.0
+   * - 46
+     - 1883.7
+     - 1887.7
+   * - 47
+     - 2137.6
+     - 1887.7
+   * - 48
+     - 1506.0
+     - 1330.1
+   * - 49
+     - 463.7
+     - 1030.9
+   * - 50
+     - 738.3
+     - 1098.9

@@ -19,7 +19,13 @@ Registers (``ID`` reads 0x53434C12), ports, clocks, modes and every target
 of the base limits are 1.2's, and its power on the workload is 90.0 mW
 against 1.2's 124.4 mW.
 
-Release 1.6 is signed off and tagged ``release-1.6``. Its closing run r31,
+Release 1.6 is commit 40a4de9 (tag ``release-1.6``) and is signed off. From
+a clean checkout of it beside the lock folder, with an empty build folder,
+``make signoff`` rebuilt the same layout byte for byte and passed all its 70
+steps with the sign-off runs of 1.6, 1.5 and 1.4, and ``signoff run
+signoff/himalia_scl_base_lp.toml --release`` on its results ended
+**SIGNOFF PASS** with 30 checks passing, record among them
+(``runs/r32_release.rst``). Its closing run r31,
 on the layout that ``make base-lp`` builds at commit e36357a, ended
 **SIGNOFF PASS** with all 29 checks passing (``runs/r31_closing.rst``). The
 figures below come from that run and from the project's checks on the same

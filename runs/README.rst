@@ -329,3 +329,13 @@ where the sign-off column names a run.
      - 0
      - 45.3% of 6.26 mm2, 41,411 cells
      - r31_closing.rst
+   * - r32
+     - 40a4de9
+     - release 1.6: make signoff from a clean checkout (all 70 steps pass; 1.6, 1.5 and 1.4 SIGNOFF PASS), --release SIGNOFF PASS; 1.2's mutant check alone OPEN on its 'tool:' row again
+     - +1.179
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 45.3% of 6.26 mm2, 41,411 cells
+     - r32_release.rst

@@ -50,11 +50,15 @@ locked workload.
 
 ## Signed off and open
 
-Releases 1.4, 1.5 and 1.6 are signed off. 1.6's closing run
-(`signoff run signoff/himalia_scl_base_lp.toml --record`, r31) ended
-SIGNOFF PASS with all 29 checks; 1.5's closing and release runs (r28, r29)
-and 1.4's (r25, r26) ended SIGNOFF PASS as well. Every project check passes
-on the three layouts.
+Releases 1.4, 1.5 and 1.6 are signed off. Release 1.6 is commit 40a4de9
+(tag `release-1.6`): its closing run (`signoff run
+signoff/himalia_scl_base_lp.toml --record`, r31) ended SIGNOFF PASS with
+all 29 checks, and from a clean checkout of the tag `make signoff` passed
+all its steps with the sign-off runs of 1.6, 1.5 and 1.4, and `signoff run
+signoff/himalia_scl_base_lp.toml --release` ended SIGNOFF PASS with 30
+checks (r32). 1.5's closing and release runs (r28, r29) and 1.4's (r25,
+r26) ended SIGNOFF PASS as well. Every project check passes on the three
+layouts.
 
 Releases 1.0 to 1.3 are not signed off because of the 'tool:' mutant rows
 in `signoff/pending`: every other check of 1.2 and 1.3 passes, but their
@@ -81,7 +85,8 @@ Open, with figures and runs in `doc/releases.rst`:
   simulation. Cluster 28 of 1.2 is used up.
 
 The 1.6 figures come from the layout that `make base-lp` builds at commit
-e36357a (r30, r31), those of 1.5 from e194028's (r28, r29), of 1.4 from
+e36357a (r30, r31), which the release commit 40a4de9 rebuilds byte for
+byte (r32); those of 1.5 come from e194028's (r28, r29), of 1.4 from
 9c93585's (r25, r26) and of 1.2 from r17.
 
 ## Building and checking
@@ -98,6 +103,9 @@ e36357a (r30, r31), those of 1.5 from e194028's (r28, r29), of 1.4 from
 | `make place`, `make final` | the 1.0 flow from synthesis to GDS (outputs in `build/flow/`) |
 | `make handoff` | the 1.2 hand-off views in `build/handoff/`, which `make handoff-check` checks; `RELEASE=1.6` builds 1.6's views in `build/handoff_1.6/`, and so on for 1.5, 1.4, 1.3, 1.1 and 1.0 |
 | `make signoff` | all seven releases: each flow, the sign-off runs of 1.4, 1.5 and 1.6, the project's checks on the 1.2 to 1.6 layouts, and the base checks that hold 1.0 to 1.5 to their recorded views; `make signoff-1.0` to `make signoff-1.3` run the earlier configurations alone |
+
+CI (`bash .ci/run`, which runs `make ci` on a clean clone with an empty
+HOME) passed 33 steps in 694 s at 3de9967.
 
 `build/` is scratch space and may be a link to a folder outside the
 checkout. Every stage is redone when the content of its inputs changes.

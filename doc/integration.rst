@@ -2013,7 +2013,7 @@ closing run r17:
      - +0.091 ns (``cam_data[2]``)
    * - ``flag_ready`` to its registers at ss
      -
-     - +1.66 ns (flow's extraction)
+     - +1.729 ns
    * - static IR, ``VDD`` and ``VSS``
      - 0.34%, 0.36%
      - 0.27%, 0.27%
@@ -2078,6 +2078,43 @@ saving is smaller than the 27 mW that the views give. The standard cells'
 fall of 6.9 mW is mostly the logic and buffers behind the SRAM read data,
 whose values no longer change on idle cycles in the activity run. The
 chip's power budget should allow for both.
+
+Port timing
+^^^^^^^^^^^
+
+The port budgets are 1.2's. The worst slack that the closing run r31 lists
+from or to each group of ports (one path for each endpoint, setup at ss and
+hold at ff, functional mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 21 21
+
+   * - ports
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - ``cam_*``
+     - +6.016 ns (``cam_valid``)
+     - +0.091 ns (``cam_data[2]``)
+     - +7.688 ns (``cam_ready``)
+     - +0.295 ns (``cam_ready``)
+   * - ``flag_*``
+     - +1.729 ns (``flag_ready``)
+     - +0.227 ns (``flag_ready``)
+     - +3.656 ns (``flag_valid``)
+     - +0.420 ns (``flag_row[2]``)
+   * - ``ahb_*``
+     - +6.333 ns (``ahb_hwdata[0]``)
+     - +0.105 ns (``ahb_haddr[8]``)
+     - +7.454 ns (``ahb_hrdata[25]``)
+     - +0.273 ns (``ahb_hreadyout``)
+   * - ``scan_*``
+     - +1.509 ns (``scan_in[3]``)
+     - +0.136 ns (``scan_in[0]``)
+     - +1.410 ns (``scan_out[5]``)
+     - +0.485 ns (``scan_out[1]``)
 
 Capture cycles
 ^^^^^^^^^^^^^^

@@ -331,7 +331,7 @@ where the sign-off column names a run.
      - r31_closing.rst
    * - r32
      - 40a4de9
-     - release 1.6: make signoff from a clean checkout (all 70 steps pass; 1.6, 1.5 and 1.4 SIGNOFF PASS), --release SIGNOFF PASS; 1.2's mutant check alone OPEN on its 'tool:' row again
+     - release 1.6: make signoff from a clean checkout (all 70 steps pass; 1.6, 1.5 and 1.4 SIGNOFF PASS), --release SIGNOFF PASS; the mutant checks of 1.1, 1.2 and 1.3 alone OPEN on their 'tool:' rows again
      - +1.179
      - 0
      - +0.091

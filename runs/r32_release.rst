@@ -124,8 +124,8 @@ base-lp-lef-check``).
 The 'tool:' rows
 ----------------
 
-The mutant check of 1.2's configuration ran again alone in the working
-build (``signoff run signoff/himalia_scl_1_2.toml --only mutants``, 722 s).
-The weight-store mutant's proof ran out of its fixed limit once more, so
-the check counts 25 of 30 and ends OPEN on its 'tool:' row. The rows of 1.0
-to 1.3 stay as recorded.
+The mutant checks of the 1.1, 1.2 and 1.3 configurations ran again alone in
+the working build (``signoff run CONFIG --only mutants``: 488 s, 722 s and
+634 s). In each the weight-store mutant's proof ran out of its fixed limit
+once more, so the check counts 25 of 30 and ends OPEN on its 'tool:' row.
+The rows of 1.0 to 1.3 stay as recorded.

@@ -105,8 +105,8 @@ byte (r32); those of 1.5 come from e194028's (r28, r29), of 1.4 from
 | `make signoff` | all seven releases: each flow, the sign-off runs of 1.4, 1.5 and 1.6, the project's checks on the 1.2 to 1.6 layouts, and the base checks that hold 1.0 to 1.5 to their recorded views; `make signoff-1.0` to `make signoff-1.3` run the earlier configurations alone |
 
 CI (`bash .ci/run`, which runs `make ci` on a clean clone with an empty
-HOME) passed 33 steps in 651 s at c0c5460 (694 s at 3de9967, beside the
-release build).
+HOME) passed 33 steps in 690 s at 11cb332 (651 s at c0c5460, 694 s at
+3de9967 beside the release build).
 
 `build/` is scratch space and may be a link to a folder outside the
 checkout. Every stage is redone when the content of its inputs changes.

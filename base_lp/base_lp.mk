@@ -60,7 +60,7 @@ BLP_COMPACT_STAGES := flow/detail_place.tcl
 BLP_FILES := $(sort $(wildcard flow/base_lp/*.tcl flow/base_lp/settings/*.tcl)) flow/compact/detail_place.tcl \
     flow/compact/spare_grid.tcl $(BLP_RC)
 
-blp_make = $(MAKE) --no-print-directory BASE_LP=1 FLOW_DIR=$(BLP_FLOW_DIR) RC_FITTED=$(BLP_RC) \
+blp_make = $(MAKE) --no-print-directory BASE_LP=1 FLOW_DIR=$(BLP_FLOW_DIR) RC_FITTED=$(BLP_RC) EQ_DIR=$(BLP_DIR)/eqcheck \
     SCAN_DIR=$(BLP_DIR)/scan_check RTL_FILES="$$(LC_ALL=C ls $(BLP_SRC)/rtl/*.sv | tr '\n' ' ')"
 
 .PHONY: base-lp base-lp-rc-fit base-lp-tree

@@ -97,10 +97,11 @@ step fast_lp_floorplan_check make fast-lp-floorplan-check fast-lp-floorplan-chec
 step fast_lp_xcheck make fast-lp-xcheck
 signoff_step fast_lp_early signoff/himalia_scl_fast_lp.toml --early build/fast_lp/flow/stitch/himalia_scl.def --out build/signoff_fast_lp_early
 
-# Release 1.6 through global placement and the scan chains: the floorplan check against 1.2's outline
-# record with its bad case (a moved pin), the reset check of its RTL and sign-off's early checks on the
-# stitched DEF
+# Release 1.6 through global placement and the scan chains: the stitched netlist proved equal to its
+# RTL with its bad case (an inverted SRAM select), the floorplan check against 1.2's outline record with
+# its bad case (a moved pin), the reset check of its RTL and sign-off's early checks on the stitched DEF
 step base_lp_flow make base-lp-gpl
+step base_lp_eqcheck make base-lp-eqcheck base-lp-eqcheck-bad
 step base_lp_floorplan_check make base-lp-floorplan-check base-lp-floorplan-check-bad-blp CHECKED_STAGE=stitch
 step base_lp_xcheck make base-lp-xcheck
 signoff_step base_lp_early signoff/himalia_scl_base_lp.toml --early build/base_lp/flow/stitch/himalia_scl.def --out build/signoff_base_lp_early

@@ -93,7 +93,7 @@ byte (r32); those of 1.5 come from e194028's (r28, r29), of 1.4 from
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks on release 1.6's sources (in the background), 1.6's and 1.5's flows through the scan chains with their floorplan checks, four-state checks and sign-off's early runs, the 1.0 model, vectors, early flow, equivalence and mutant proof, the 1.1 and 1.2 models, vectors and `LAST_TOTALS` proof, the histogram and valley search unit benches, and the compact derivative's flow through the scan chains |
+| `make ci` | the test command: sign-off's function checks on release 1.6's sources (in the background), 1.6's and 1.5's flows through the scan chains with their floorplan checks, four-state checks and sign-off's early runs, the proof that 1.6's stitched netlist equals its RTL (`make base-lp-eqcheck`, with its bad case `base-lp-eqcheck-bad`), the 1.0 model, vectors, early flow, equivalence proof of its stitched netlist and mutant proof, the 1.1 and 1.2 models, vectors and `LAST_TOTALS` proof, the histogram and valley search unit benches, and the compact derivative's flow through the scan chains |
 | `make base-lp` | release 1.6: release 1.5's sources with a specification patch at 12.0 ns, in 1.2's outline (outputs in `build/base_lp/`); `make base-lp-TARGET` runs a flow target or check on it (`base-lp-clock-check`, `base-lp-correlation`, `base-lp-gate-enables` and so on) |
 | `make fast-lp` | release 1.5 (outputs in `build/fast_lp/`), with `make fast-lp-TARGET` |
 | `make fast` | release 1.4 (outputs in `build/fast/`), with `make fast-TARGET` |

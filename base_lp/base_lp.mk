@@ -1,11 +1,13 @@
-# Release 1.6: release 1.5's design in 1.2's outline at 12.0 ns, a drop-in for 1.2
+# Release 1.6: release 1.5's design with two mends at the ports, in 1.2's outline at 12.0 ns, a drop-in
+# for 1.2
 #
 # The sources are a copy of release 1.5's (build/fast_lp/src) with the patches in base_lp/patches/ on
-# top, which change the specification alone; base_lp/design_json.py sets the design description to
-# 12.0 ns with the bench at 11.95 ns. The RTL is 1.5's, byte for byte. make base-lp runs the base
-# flow's rules once more in a make of its own (BASE_LP=1), with the build in build/base_lp/flow, 1.2's
-# constraints (constraints/func.sdc, constraints/shift.sdc), and every stage script run by
-# flow/base_lp/run.tcl, which reads the base settings and then flow/base_lp/settings/. A stage script
+# top: the specification, and the mends of the AHB handshake after a reset and of images behind short
+# closed images, which base_lp/patches/02_port_mends.patch alone brings to the RTL.
+# base_lp/design_json.py sets the design description to 12.0 ns with the bench at 11.95 ns. make
+# base-lp runs the base flow's rules once more in a make of its own (BASE_LP=1), with the build in
+# build/base_lp/flow, 1.2's constraints (constraints/func.sdc, constraints/shift.sdc), and every stage
+# script run by flow/base_lp/run.tcl, which reads the base settings and then flow/base_lp/settings/. A stage script
 # is taken from flow/base_lp/ where one stands there, else the base's. make base-lp-TARGET runs the
 # base flow's TARGET on release 1.6. No input of releases 1.0 to 1.5 changes.
 
@@ -18,7 +20,8 @@ BLP_PATCHES := $(sort $(wildcard base_lp/patches/*.patch))
 $(BLP_STAMPS)/%.sum: FORCE
 	@flow/stamp.sh $@ $(sort $(INPUTS_$*))
 
-# The sources: 1.5's copy with the specification patch on top
+# The sources: 1.5's copy with the patches on top
+BLP_RTL_PATCH := base_lp/patches/02_port_mends.patch
 INPUTS_blp_src := $(INPUTS_lp_src) $(BLP_PATCHES) base_lp/design_json.py eco/design_json.py
 
 .PHONY: base-lp-src
@@ -33,7 +36,10 @@ $(BLP_SRC)/design.json: $(BLP_STAMPS)/blp_src.sum $(LP_SRC)/design.json
 	done
 	@python3 eco/design_json.py $(BLP_SRC)
 	@python3 base_lp/design_json.py $(BLP_SRC)
-	@diff -r $(LP_SRC)/rtl $(BLP_SRC)/rtl > /dev/null || { echo "[base-lp] the RTL differs from 1.5's"; exit 1; }
+	@rm -rf $(BLP_DIR)/rtl_check && mkdir -p $(BLP_DIR)/rtl_check && cp -r $(LP_SRC)/rtl $(BLP_DIR)/rtl_check/
+	@patch -s -p1 --no-backup-if-mismatch -d $(BLP_DIR)/rtl_check < $(BLP_RTL_PATCH)
+	@diff -r $(BLP_DIR)/rtl_check/rtl $(BLP_SRC)/rtl > /dev/null \
+	    || { echo "[base-lp] the RTL is not 1.5's with $(BLP_RTL_PATCH) alone"; exit 1; }
 
 # Release 1.2's outline (flow/base_lp/settings/outline.tcl), written from its routed DEF. The check writes
 # it again from the 1.2 layout of this build and compares it with the committed file.

@@ -179,6 +179,7 @@ include checks/mutant_proof.mk
 include checks/last_totals_proof.mk
 include tests/hist_block.mk
 include tests/valley_stop.mk
+include tests/port_cases.mk
 include tests/sram_duty.mk
 include flow/capture_hold.mk
 include flow/gate_enable.mk

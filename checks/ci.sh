@@ -83,6 +83,10 @@ step hist_block make hist-block-test hist-block-test-bad
 # the speed grade's sources, with its bad cases
 step valley_stop make valley-stop-test valley-stop-test-bad
 
+# Release 1.6's ports at chip level: transfers meeting the rise of a core or an AHB reset, and short
+# closed images back to back, with the RTL before the mend as the bad case
+step port_cases make port-cases-test port-cases-test-bad
+
 # Release 1.3, the compact derivative, through global placement and the scan chains, with its
 # floorplan check and its own bad case
 step compact_flow make compact-gpl

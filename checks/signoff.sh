@@ -118,6 +118,7 @@ step capture_hold make fast-capture-hold fast-lp-capture-hold base-lp-capture-ho
 step gate_enables make fast-gate-enables fast-lp-gate-enables base-lp-gate-enables
 step hist_block make hist-block-test hist-block-test-bad
 step valley_stop make valley-stop-test valley-stop-test-bad
+step port_cases make port-cases-test port-cases-test-bad
 
 # The 1.0 flow's own checks, and the 1.0 and 1.1 views against their release records
 step floorplan make floorplan-check floorplan-check-bad

@@ -94,11 +94,21 @@ floorplan_check = CHECK_SETTINGS="flow/base_lp/settings" CHECK_DEF=$(1) CHECK_ST
 $(foreach stage,floorplan scan power gpl stitch place cts repair grt route extract final,\
     $(eval INPUTS_$(stage) += $(BLP_FILES)))
 
+STAGE_MARGINS := flow/base_lp/settings/stage_margins.tcl
+
 endif
 
 # The drop-in's floorplan check must fail on the speed grade's bad case: the placed design with one pin
-# moved.
+# moved. Its clock-tree check takes the compact derivative's bad case (the second trunk inverter and the
+# first gate feed cut to drive 1), since 1.6's tree has the same trunk and gate feeds.
 ifeq ($(BASE_LP),1)
+clock-check-bad-blp: $(call stage_db,final)
+	@mkdir -p $(LOGS)
+	@if CHECK_MUTATE=tests/cases/clock_tree_bad_compact/mutate.tcl $(call clock_check,$(FINAL_DEF),$(LOGS)/clock_check_bad.log); then \
+	    echo "clock check passed the bad case"; exit 1; \
+	fi
+	@$(call expect_lines,$(LOGS)/clock_check_bad.log,tests/cases/clock_tree_bad_compact/expected.txt)
+
 floorplan-check-bad-blp: $(call stage_db,$(CHECKED_STAGE))
 	@mkdir -p $(LOGS)
 	@if CHECK_MUTATE=tests/cases/floorplan_bad_fast/mutate.tcl $(call floorplan_check,$(CHECKED_DEF),placed) \
@@ -128,10 +138,10 @@ base-lp-xcheck-routed: base-lp
 
 base-lp-xcheck-routed-bad: base-lp
 	@echo "[base-lp-xcheck-routed-bad] running"
-	@if $(call blp_xcheck_routed,$(BLP_DIR)/xcheck/routed_bad.log) $$(grep -v '^#' tests/cases/xcheck_bad/plusargs.txt); then \
+	@if $(call blp_xcheck_routed,$(BLP_DIR)/xcheck/routed_bad.log) $$(grep -v '^#' tests/cases/xcheck_bad_blp/plusargs.txt); then \
 	    echo "four-state check passed the bad case"; exit 1; \
 	fi
-	@$(call expect_lines,$(BLP_DIR)/xcheck/routed_bad.log,tests/cases/xcheck_bad/expected.txt)
+	@$(call expect_lines,$(BLP_DIR)/xcheck/routed_bad.log,tests/cases/xcheck_bad_blp/expected.txt)
 
 blp_scan_enable_check = CHECK_DEF=$(BLP_FLOW_DIR)/final/$(DESIGN_TOP).def SETUP_DIR=$(BLP_FLOW_DIR)/setup CHECK_MUTATE=$(1) \
     openroad -no_splash -exit checks/scan_enable_check.tcl > $(2) 2>&1

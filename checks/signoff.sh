@@ -109,7 +109,7 @@ step base_lp_floorplan make base-lp-floorplan-check base-lp-floorplan-check-bad-
 step base_lp_scan_shift make base-lp-scan-check base-lp-scan-check-bad
 step base_lp_scan_enable make base-lp-scan-enable-check base-lp-scan-enable-check-bad
 step base_lp_four_state make base-lp-xcheck base-lp-xcheck-routed base-lp-xcheck-routed-bad
-step base_lp_clock_tree make base-lp-clock-check base-lp-clock-check-bad
+step base_lp_clock_tree make base-lp-clock-check base-lp-clock-check-bad-blp
 step base_lp_sram_slew make base-lp-sram-slew-check base-lp-sram-slew-check-bad
 step base_lp_correlation make base-lp-correlation base-lp-correlation-bad
 step base_lp_handoff make handoff handoff-check handoff-check-bad RELEASE=1.6

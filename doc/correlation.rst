@@ -355,21 +355,26 @@ not taken, since global route alone was the cause.
 Release 1.6 in the base outline
 -------------------------------
 
-Release 1.6 lays out release 1.5's netlist, resynthesized at 12.0 ns, in
-1.2's outline with the base's wire values and stage margins, which were
-fitted to 1.0's layout. The netlist differs from 1.0's (retimed paths, the
-SRAM gates, fewer repair buffers), so ``make base-lp-correlation`` ran on
-its closing layout before any fit of its own (runs r30, r31)::
+Release 1.6 lays out release 1.5's netlist with the port mends of 1.6.1,
+resynthesized at 12.0 ns, in 1.2's outline with the base's wire values,
+which were fitted to 1.0's layout. ``make base-lp-correlation`` on 1.6.1's
+closing layout (run r34)::
 
-    endpoint slack: worst -0.168 ns at scan_out[7] (limit 0.30 ns), 0 of 200 over, mean +0.016 ns
-    wire capacitance: estimated 600.8 pF, extracted 600.7 pF, +0.0% (limit 5%)
-    stage place, 176 functional: slack above extracted by up to +0.262 ns at u_flag_out.entry[1][66]$_DFFE_PP_/D, below by up to -0.901 ns (margin 0.85 ns), 0 over
-    stage repair, 176 functional: slack above extracted by up to +0.257 ns at u_valley_search.valley_offset[15]$_DFFE_PP_/D, below by up to -0.013 ns (margin 0.70 ns), 0 over
-    stage grt, 176 functional: slack above extracted by up to +0.061 ns at u_cam_fifo.entry[7][12]$_DFFE_PP_/D, below by up to -0.064 ns (margin 0.25 ns), 0 over
-    stage grt, 24 scan-data: slack above extracted by up to +0.182 ns at u_weight_store.bank_p0_wdata[2][0]$_DFF_P_/SCD, below by up to -0.169 ns (margin 0.25 ns), 0 over
+    endpoint slack: worst +0.169 ns at u_ahb_slave.ahb_hrdata[18]$_DFFE_PP_/SCD (limit 0.30 ns), 0 of 200 over, mean +0.049 ns
+    wire capacitance: estimated 630.6 pF, extracted 632.9 pF, -0.4% (limit 5%)
+    stage place, 178 functional: slack above extracted by up to +0.707 ns at u_valley_search.threshold_bin[2]$_DFFE_PP_/D, below by up to -0.695 ns (margin 0.85 ns), 0 over
+    stage repair, 178 functional: slack above extracted by up to +0.380 ns at u_weight_store.fetch_row[0][2]$_DFFE_PP_/D, below by up to -0.117 ns (margin 0.70 ns), 0 over
+    stage grt, 178 functional: slack above extracted by up to +0.107 ns at u_flag_out.entry[0][49]$_DFFE_PP_/D, below by up to -0.055 ns (margin 0.25 ns), 0 over
+    stage grt, 22 scan-data: slack above extracted by up to +0.493 ns at u_weight_store.bank_p0_wdata[2][1]$_DFF_P_/SCD, below by up to -0.130 ns (margin 0.55 ns), 0 over
     correlation check: passed
 
-The base fit holds, so 1.6 has none of its own. Global route repairs hold
-only below the margin, as in the speed grade, which keeps delay cells off
-shared setup segments; the scan inputs keep the base margin of 0.25 ns,
-since the base flow repairs their hold at global route.
+The base fit holds, so 1.6 has no fit of its own, and its functional
+margins are the base's. Its scan-data margin at global route is the speed
+grade's 0.55 ns (``flow/base_lp/settings/stage_margins.tcl``), for the
+speed grade's reason: global route pads no endpoint that meets its hold
+margin, and the ECO round pads to 0.06 ns, so a scan input that met global
+route's margin takes its hold delay only in the ECO round. On 1.6.1's layout
+the worst is the path from ``scan_in[0]`` to
+``u_weight_store.bank_p0_wdata[2][1]``, whose setup fell 0.493 ns from
+global route to extraction. With the base's 0.25 ns the check failed on
+that one endpoint. The first 1.6 layout (r31) had passed with 0.25 ns, at most +0.182 ns.

@@ -15,8 +15,10 @@ out again in a 3:2 outline at 60%), SR1 to SR5 from that of release 1.4,
 the speed grade (the compact block with ``clk_core`` at 10.0 ns), PR1 to
 PR4 from that of release 1.5, power recovery (the speed grade within 1.3's
 power), and BR1 to BR4 from that of release 1.6 (release 1.5's design in
-1.2's outline at 12.0 ns, a drop-in for 1.2). The last column gives the testbench run
-(``+test=NAME``) or flow check that covers the finding.
+1.2's outline at 12.0 ns, a drop-in for 1.2). PM1 to PM4 were found at the
+ports of the released design after release 1.6, and 1.6.1 mends the first
+three (releases 1.0 to 1.6 carry them). The last column gives the testbench
+run (``+test=NAME``), bench or flow check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -526,11 +528,10 @@ power), and BR1 to BR4 from that of release 1.6 (release 1.5's design in
        after a clear's OKAY. At 12.0 ns 5,000 cycles take 60 us, so software
        that polls at 50 us reads the bit at cycle 4,167.
      - serious
-     - 1.6 keeps 1.5's RTL byte for byte, and a specification patch of its
-       own states 83.3 MHz, 276 ns and 60 us.
+     - A specification patch of 1.6's own states 83.3 MHz, 276 ns and 60 us.
      - the design check reads the patched specification in the early and
-       closing runs (r30, r31); make compares 1.6's RTL with 1.5's when it
-       builds the copy
+       closing runs (r30, r31, r34); make checks that 1.6's RTL is 1.5's
+       with the port mends alone when it builds the copy
    * - BR4
      - At a bench period of exactly 12.0 ns ``hclk`` rises only 1.2, 5.2 or
        9.2 ns after a ``clk_core`` edge, and 1.5 met the mutant bar exactly
@@ -542,3 +543,52 @@ power), and BR1 to BR4 from that of release 1.6 (release 1.5's design in
        layout.
      - the early run (26 of 30, 15 of 20, the same 56 mutants and verdicts
        as 1.5's release run, r30) and the closing run's mutant check (r31)
+   * - PM1
+     - A core reset alone, with an ID read whose address phase is 59 to
+       79 ns after ``rst_core_n`` rises: the slave flips its request toggle
+       while it sees the core in reset and ends the read with ERROR, the
+       core, already out of reset, answers it, and the late acknowledge
+       ends the next transfer after two wait states with the previous
+       result. From then on ``VALLEY_MIN`` reads 0 after a write of 0x5A and
+       ``ID`` reads 0x5A. An AHB reset during a histogram read that the core
+       finishes later does the same in about one reset in ten.
+     - critical
+     - The slave refuses a transfer while it sees the core in reset, and the
+       core gives no acknowledge for a request during which it saw the AHB
+       side in reset (r33).
+     - ``make port-cases-test`` (core_reset, ahb_reset) with the RTL before
+       the mend as its bad case
+   * - PM2
+     - Five images of one beat (4 x 1, closed by their narrow row) and then
+       a 68 x 65 image at one beat a cycle: ``CLOSED_COUNT`` +5, 80 words,
+       and the 68 x 65 image is lost with no word and no count, because a
+       ``cam_sof`` that finds the four-entry image list full is ignored and
+       a closed image holds its entry for 17 cycles after the pipeline goes
+       idle.
+     - critical
+     - An image closed before grid row 4 leaves the list with one event, the
+       list holds 32 images, and the next start takes a closed image's
+       remaining rows along, with drops counted (r33).
+     - ``make port-cases-test`` (image_bursts), the assertion
+       ``image_list_room`` in every simulation
+   * - PM3
+     - During a camera reset the core adopts the camera side's ``PIXEL``
+       acknowledge while the camera side adopts the core's toggle, so the
+       two can end one flip apart with no fresh copy behind it, and
+       ``cam_ready`` rises on an old ``PIXEL`` value.
+     - serious
+     - The core holds its toggle during a camera reset, so it only flips
+       with fresh data (r33).
+     - ``PIXEL`` writes swept against camera and core resets in a chip-level
+       simulation outside the project's benches (r33)
+   * - PM4
+     - An ``hresetn`` pulse shorter than one ``hclk`` period (8 ns), which
+       only ``clk_core`` samples, cut a read in 5 of 60 positions tried:
+       the core dropped or stopped answering the request, the slave never
+       reset and waited forever. The RTL before the mend hung in 4 of 60.
+     - low
+     - None in 1.6.1: the pulse is below the 150 ns minimum, for which the
+       specification allows a partial effect. Taking the AHB side's reset
+       from the slave's synchronized internal reset instead of the pin
+       would remove it.
+     - open

@@ -20,9 +20,11 @@ tree and spare cells (see Release 1.3). Release 1.4 is the speed grade: the
 compact block with ``clk_core`` at 100 MHz, in 1.3's die, pins and power
 pins (see Release 1.4). Release 1.5 is the speed grade with its SRAM
 clocks gated, in the same outline (see Release 1.5), and release 1.6 is
-1.5's design at 83.3 MHz in 1.2's outline, die, pins and power pins (see
-Release 1.6). A chip takes one of them: 1.2 or 1.6 at the base outline, or
-1.3, 1.4 or 1.5 at the compact one.
+1.5's design at 83.3 MHz in 1.2's outline, die, pins and power pins, with
+1.6.1 the same with two port faults mended (see Release 1.6 and 1.6.1). A
+chip takes one of them: 1.2 or 1.6.1 at the base outline, or 1.3, 1.4 or
+1.5 at the compact one. Every release before 1.6.1 carries the two port
+faults.
 
 Ports
 -----
@@ -1931,22 +1933,27 @@ microns against 1.4's. The places of the tie cells are (um):
      - 855.6
      - 1137.0
 
-Release 1.6
------------
+Release 1.6 and 1.6.1
+---------------------
 
 Release 1.6 is release 1.5's design laid out in 1.2's outline with
-``clk_core`` at 12.0 ns, configuration ``himalia_scl_base_lp``. It is a
-drop-in for 1.2: the die (3083.38 x 2064.48 um), core, rows, macro places,
-signal pins, power pins and grid are 1.2's, the project's floorplan check
-holds them to a record of 1.2's routed layout, and its LEF view has 1.2's
-size and 256 pins. Registers (``ID`` 0x53434C12), ports, modes, resets,
-clocks and port budgets are 1.2's, and the behaviour at every port is 1.5's
-at 83.3 MHz (Himalia-SCL interface, as patched for 1.6: the last row's
-flags 23 edges, 276 ns, after the image's last beat, and ``valley_busy``
-reads 0 from 5,000 cycles, 60 us, after a clear). ``make handoff
-RELEASE=1.6`` builds its views into ``build/handoff_1.6/``. The static IR
-feed points are 1.2's (``signoff/himalia_scl.base_power.toml``), since the
-grid is.
+``clk_core`` at 12.0 ns, configuration ``himalia_scl_base_lp``. Release
+1.6.1 is 1.6 with two faults at the ports mended (``doc/releases.rst``) and
+is the one to take: a transfer that meets a reset no longer leaves the AHB
+port one transfer behind, and no image is lost behind short closed images.
+Both are drop-ins for 1.2: the die (3083.38 x 2064.48 um), core, rows,
+macro places, signal pins, power pins and grid are 1.2's, the project's
+floorplan check holds them to a record of 1.2's routed layout, and the LEF
+view has 1.2's size and 256 pins. Registers (``ID`` 0x53434C12), ports,
+modes, resets, clocks and port budgets are 1.2's, and the behaviour at every
+port is 1.5's at 83.3 MHz with 1.6.1's mends (Himalia-SCL interface, as
+patched for 1.6: the last row's flags 23 edges, 276 ns, after the image's
+last beat, and ``valley_busy`` reads 0 from 5,000 cycles, 60 us, after a
+clear). ``make handoff RELEASE=1.6`` builds 1.6.1's views into
+``build/handoff_1.6/``. The static IR feed points are 1.2's
+(``signoff/himalia_scl.base_power.toml``), since the grid is. The figures
+below are 1.6.1's, from its closing run r34 and the project's checks on its
+layout.
 
 SRAM clock gates
 ^^^^^^^^^^^^^^^^
@@ -1978,9 +1985,9 @@ histogram's two macros keep the unit's own gate, as in 1.2.
      - 2.74%, 2.72%
 
 Duties are from ``make base-lp-sram-duty`` on the workload at 11.95 ns.
-The worst enable path has +7.98 ns at ss on the routed layout
-(``u_weight_store.u_bank2``'s second copy, from ``bank_p0_en[2]``), and the
-units' own gates +7.79 ns (``make base-lp-gate-enables``, flow's
+The worst enable path has +7.86 ns at ss on the routed layout
+(``u_weight_store.u_bank3``'s gate, from ``bank_p0_en[3]``), and the
+units' own gates +7.56 ns (``make base-lp-gate-enables``, flow's
 extraction). As in 1.5, a copy of each gate stands at each of its macro's
 two clock pins and hangs on a leaf of the main tree, so the gate's delay is
 part of the macro pins' insertion delay below.
@@ -1988,7 +1995,7 @@ part of the macro pins' insertion delay below.
 Clock, power and timing
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The closing run r31 and the project's checks on its layout, beside 1.2's
+The closing run r34 and the project's checks on its layout, beside 1.2's
 closing run r17:
 
 .. list-table::
@@ -1997,29 +2004,28 @@ closing run r17:
 
    * - item
      - 1.2 (r17)
-     - 1.6 (r31)
+     - 1.6.1 (r34)
    * - ``clk_core`` insertion at ss
      - 2.678 to 3.262 ns
-     - 2.900 to 3.269 ns
+     - 2.994 to 3.471 ns
    * - skew at ss, tt, ff
      - 0.583, 0.292, 0.179 ns
-     - 0.370, 0.198, 0.148 ns
+     - 0.477, 0.234, 0.155 ns
    * - worst setup at ss
      - +0.539 ns (``u_regs.hist_base[1]`` to ``u_histogram``)
-     - +1.179 ns (scan data into ``u_ahb_slave``), register to register
-       +1.12 ns (flow's extraction)
+     - +1.119 ns (scan data into ``u_ahb_slave``)
    * - worst hold at ff
      - +0.051 ns (``cam_data[43]``)
-     - +0.091 ns (``cam_data[2]``)
+     - +0.100 ns (``cam_data[40]``)
    * - ``flag_ready`` to its registers at ss
      -
-     - +1.729 ns
+     - +1.434 ns
    * - static IR, ``VDD`` and ``VSS``
      - 0.34%, 0.36%
-     - 0.27%, 0.27%
+     - 0.29%, 0.29%
    * - power on the workload, tt
      - 124.4 mW (124.36 measured again in r30)
-     - 90.0 mW
+     - 91.6 mW
    * - of which added for the IR check, 6.0 mW on each SRAM
      - 54.0 mW
      - 54.0 mW
@@ -2028,13 +2034,13 @@ closing run r17:
      - 2.0 mW
    * - of which standard cells
      - 40.9 mW
-     - 34.0 mW
+     - 35.6 mW
    * - by class: internal, switching, leakage
      - 56.26, 13.96, 0.14 mW
-     - 26.71, 9.19, 0.14 mW
+     - 27.93, 9.51, 0.14 mW
    * - by class: clock, sequential, combinational, macro
      - 12.11, 21.73, 7.06, 83.47 mW
-     - 11.97, 21.04, 1.02, 56.01 mW
+     - 12.79, 21.74, 1.03, 56.01 mW
 
 By unit (mW, ``make base-lp-power-breakdown``; 1.2 from r30's power run on
 the rebuilt 1.2 layout):
@@ -2045,22 +2051,22 @@ the rebuilt 1.2 layout):
 
    * - part
      - 1.2
-     - 1.6
+     - 1.6.1
    * - clock tree (layout)
      - 12.06
-     - 11.81
+     - 12.61
    * - ``u_line_buffer``
      - 7.26
-     - 7.06
+     - 7.52
    * - ``u_weight_store``
      - 5.93
-     - 5.55
+     - 5.54
    * - repair buffers (layout)
      - 5.37
-     - 0.64
+     - 0.65
    * - ``u_decision``
      - 2.37
-     - 2.35
+     - 2.58
    * - ``u_cam_fifo``
      - 1.97
      - 1.97
@@ -2069,20 +2075,20 @@ the rebuilt 1.2 layout):
      - 0.35
    * - other units and cells
      - 4.29
-     - 4.30
+     - 4.34
 
 The power figure takes a gated SRAM edge as no edge. In silicon an idle
 edge would still toggle the macro's own clock buffers and input registers,
 which the SRAM's view does not price apart from an access, so the chip's
 saving is smaller than the 27 mW that the views give. The standard cells'
-fall of 6.9 mW is mostly the logic and buffers behind the SRAM read data,
+fall of 5.3 mW is mostly the logic and buffers behind the SRAM read data,
 whose values no longer change on idle cycles in the activity run. The
 chip's power budget should allow for both.
 
 Port timing
 ^^^^^^^^^^^
 
-The port budgets are 1.2's. The worst slack that the closing run r31 lists
+The port budgets are 1.2's. The worst slack that the closing run r34 lists
 from or to each group of ports (one path for each endpoint, setup at ss and
 hold at ff, functional mode):
 
@@ -2096,32 +2102,32 @@ hold at ff, functional mode):
      - output setup
      - output hold
    * - ``cam_*``
-     - +6.016 ns (``cam_valid``)
-     - +0.091 ns (``cam_data[2]``)
-     - +7.688 ns (``cam_ready``)
-     - +0.295 ns (``cam_ready``)
+     - +6.187 ns (``cam_valid``)
+     - +0.100 ns (``cam_data[40]``)
+     - +7.213 ns (``cam_ready``)
+     - +0.434 ns (``cam_ready``)
    * - ``flag_*``
-     - +1.729 ns (``flag_ready``)
-     - +0.227 ns (``flag_ready``)
-     - +3.656 ns (``flag_valid``)
-     - +0.420 ns (``flag_row[2]``)
+     - +1.434 ns (``flag_ready``)
+     - +0.367 ns (``flag_ready``)
+     - +3.239 ns (``flag_data[48]``)
+     - +0.409 ns (``flag_image``)
    * - ``ahb_*``
-     - +6.333 ns (``ahb_hwdata[0]``)
-     - +0.105 ns (``ahb_haddr[8]``)
-     - +7.454 ns (``ahb_hrdata[25]``)
-     - +0.273 ns (``ahb_hreadyout``)
+     - +6.132 ns (``ahb_hwdata[2]``)
+     - +0.101 ns (``ahb_haddr[0]``)
+     - +7.537 ns (``ahb_hrdata[24]``)
+     - +0.258 ns (``ahb_hreadyout``)
    * - ``scan_*``
-     - +1.509 ns (``scan_in[3]``)
-     - +0.136 ns (``scan_in[0]``)
-     - +1.410 ns (``scan_out[5]``)
-     - +0.485 ns (``scan_out[1]``)
+     - +1.480 ns (``scan_in[3]``)
+     - +0.184 ns (``scan_in[1]``)
+     - +1.383 ns (``scan_out[3]``)
+     - +0.516 ns (``scan_out[0]``)
 
 Capture cycles
 ^^^^^^^^^^^^^^
 
 Unlike 1.4 and 1.5, 1.6 keeps 1.2's shift constraints, which check hold on
 the scan flops' D pins, so the layout repairs hold between the clocks in a
-capture cycle. The capture-cycle report on the 1.6 layout (``make
+capture cycle. The capture-cycle report on the 1.6.1 layout (``make
 base-lp-capture-hold``, ff) finds every pair met:
 
 .. list-table::
@@ -2136,43 +2142,43 @@ base-lp-capture-hold``, ff) finds every pair met:
    * - ``clk_core``
      - ``clk_cam``
      - 30
-     - +1.014
+     - +0.971
      - ``u_cam_in.u_copy_sync.sync_stage1``
    * - ``clk_core``
      - ``hclk``
      - 34
-     - +0.834
-     - ``u_ahb_slave.ahb_hrdata[25]``
+     - +0.826
+     - ``u_ahb_slave.ahb_hrdata[0]``
    * - ``clk_cam``
      - ``clk_core``
      - 41
-     - +0.310
-     - ``u_core_sees_cam_reset.sync_stage1``
+     - +0.324
+     - ``u_cam_fifo.rd_data[27]``
    * - ``clk_cam``
      - ``hclk``
      - 8
-     - +20.400
-     - ``u_ahb_sees_core_reset.sync_stage1`` (scan data)
+     - +20.405
+     - ``u_ahb_slave.req_wdata[6]`` (scan data)
    * - ``hclk``
      - ``clk_core``
      - 60
-     - +0.294
-     - ``u_regs.st_ahb_wdata[26]``
+     - +0.290
+     - ``u_regs.st_ahb_claim``
 
-So the three clocks of 1.6 may share one capture, as long as at the
-block's pins ``clk_core`` comes no more than 0.310 ns after ``clk_cam`` and
-no more than 0.294 ns after ``hclk``, and ``clk_cam`` and ``hclk`` come no
-more than 1.014 and 0.834 ns after ``clk_core``.
+So the three clocks of 1.6.1 may share one capture, as long as at the
+block's pins ``clk_core`` comes no more than 0.324 ns after ``clk_cam`` and
+no more than 0.290 ns after ``hclk``, and ``clk_cam`` and ``hclk`` come no
+more than 0.971 and 0.826 ns after ``clk_core``.
 
 Spare cells
 ^^^^^^^^^^^
 
 On the compact derivative's grid with a pitch of 250 um: 51 clusters (48 on
 the grid, 3 for units that the grid leaves out of reach), 459 cells, 1.1%
-of the 41,411 placed cells. Every unit has a cluster within 122 um of its
-cells (``u_core_sees_ahb_pin``). None is used. The clusters are not 1.2's:
-a change made for 1.2 on its spares does not carry over. The places of the
-tie cells are (um):
+of the 43,082 placed cells. Every unit has a cluster within 107 um of its
+cells (``u_ahb_reset``). None is used. The clusters are neither 1.2's nor
+1.6's: a change made on an earlier layout's spares does not carry over. The
+places of the tie cells are (um):
 
 .. list-table::
    :header-rows: 1
@@ -2191,22 +2197,22 @@ tie cells are (um):
      - 644.0
      - 136.0
    * - 3
-     - 886.0
-     - 130.6
+     - 888.7
+     - 133.3
    * - 4
-     - 1134.4
+     - 1132.5
      - 133.3
    * - 5
      - 1388.3
-     - 133.3
+     - 138.7
    * - 6
-     - 1633.5
-     - 130.6
-   * - 7
-     - 1887.8
+     - 1631.2
      - 133.3
+   * - 7
+     - 1887.4
+     - 130.6
    * - 8
-     - 2140.8
+     - 2135.3
      - 136.0
    * - 9
      - 138.5
@@ -2215,122 +2221,123 @@ tie cells are (um):
      - 380.9
      - 383.5
    * - 11
-     - 632.0
-     - 386.2
+     - 638.5
+     - 383.5
    * - 12
      - 138.5
      - 636.5
    * - 13
-     - 2380.5
+     - 2389.2
      - 631.0
    * - 14
-     - 2636.7
-     - 633.8
+     - 2634.4
+     - 636.5
    * - 15
-     - 2882.8
-     - 631.0
+     - 2882.4
+     - 633.8
    * - 16
-     - 135.2
+     - 130.2
      - 881.3
    * - 17
-     - 878.6
-     - 884.0
+     - 885.5
+     - 881.3
    * - 18
-     - 1126.5
+     - 1130.7
      - 884.0
    * - 19
-     - 1380.9
-     - 884.0
+     - 1377.7
+     - 881.3
    * - 20
-     - 1635.3
-     - 889.4
+     - 1637.1
+     - 886.7
    * - 21
-     - 1885.5
+     - 1882.8
      - 881.3
    * - 22
-     - 2133.9
-     - 881.3
+     - 2133.5
+     - 884.0
    * - 23
-     - 2377.3
+     - 2386.5
      - 881.3
    * - 24
-     - 132.5
-     - 1137.0
+     - 134.3
+     - 1128.8
    * - 25
-     - 889.6
-     - 1139.7
+     - 885.0
+     - 1134.2
    * - 26
-     - 1137.6
+     - 1130.7
      - 1134.2
    * - 27
-     - 1392.4
+     - 1380.5
      - 1134.2
    * - 28
-     - 1637.6
-     - 1134.2
+     - 1640.8
+     - 1131.5
    * - 29
-     - 1882.8
+     - 1882.3
      - 1131.5
    * - 30
-     - 2141.3
-     - 1134.2
+     - 2139.9
+     - 1139.7
    * - 31
-     - 2381.4
-     - 1134.2
+     - 2376.4
+     - 1137.0
    * - 32
-     - 137.5
+     - 136.6
      - 1384.5
    * - 33
-     - 2389.2
-     - 1387.2
+     - 2383.3
+     - 1384.5
    * - 34
-     - 2631.2
-     - 1387.2
+     - 2634.9
+     - 1384.5
    * - 35
-     - 2887.0
-     - 1387.2
+     - 2888.8
+     - 1381.8
    * - 36
-     - 135.2
-     - 1632.0
+     - 138.0
+     - 1634.7
    * - 37
-     - 379.0
+     - 384.6
      - 1634.7
    * - 38
-     - 642.2
-     - 1632.0
+     - 643.1
+     - 1634.7
    * - 39
-     - 130.2
-     - 1882.2
+     - 131.6
+     - 1885.0
    * - 40
      - 374.9
      - 1885.0
    * - 41
-     - 638.0
-     - 1882.2
+     - 638.9
+     - 1885.0
    * - 42
-     - 887.8
+     - 886.9
      - 1885.0
    * - 43
-     - 1134.8
-     - 1882.2
+     - 1133.0
+     - 1885.0
    * - 44
-     - 1380.9
+     - 1381.4
      - 1887.7
    * - 45
-     - 1636.7
+     - 1632.1
      - 1885.0
    * - 46
-     - 1883.7
-     - 1887.7
+     - 1883.2
+     - 1885.0
    * - 47
-     - 2137.6
-     - 1887.7
+     - 2133.5
+     - 1885.0
    * - 48
-     - 1506.0
-     - 1330.1
+     - 1501.9
+     - 1403.5
    * - 49
-     - 463.7
-     - 1030.9
+     - 477.0
+     - 1025.4
    * - 50
-     - 738.3
-     - 1098.9
+     - 719.9
+     - 1063.5
+

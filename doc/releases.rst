@@ -7,11 +7,132 @@ nine SRAM macros and four scoring lanes. Every release is a layout of that
 one design, and every figure below names the run in ``runs/`` that made it.
 
 
+Release 1.6.1, the port mends
+-----------------------------
+
+Release 1.6.1 is release 1.6 with two faults at the ports mended, laid out
+again in the same outline with the same flow. Its configuration, make
+targets and hand-off are 1.6's (``signoff/himalia_scl_base_lp.toml``,
+``make base-lp``, ``make handoff RELEASE=1.6``). Ports, registers (``ID``
+0x53434C12), clocks, modes and every target are 1.6's. Releases 1.0 to 1.6
+carry both faults, and 1.6.1 is the only release without them.
+
+* AHB port one transfer behind. A transfer that met the rise of a core
+  reset, or an AHB reset that cut a read the core was still serving, could
+  leave the port answering every later transfer with the result of the one
+  before it, until a core reset with no transfer near its rise. In 1.6.1 the
+  slave refuses a transfer while it sees the core in reset, and the core
+  gives no acknowledge for a request during which it saw the AHB side in
+  reset.
+* Images lost behind short closed images. An image that followed a few
+  short closed images at full rate could be dropped with no word and no
+  count. In 1.6.1 an image closed before it could score a site leaves the
+  image list at once, the list holds 32 images, and the rows of a closed
+  image that are still to go when the next image starts leave together,
+  those that find the flag buffer full counted in ``DROP_COUNT``. At full
+  rate most words of very short images are therefore counted drops.
+
+The ``PIXEL`` copy to the camera side is mended in the same way: the core no
+longer adopts the camera side's acknowledge during a camera reset, so
+``cam_ready`` never rises on an old copy. The interface specification of 1.6
+(as patched) states the rules the mends meet, and closes eleven gaps that
+a reader had to guess at, among them a bound of 256 ``clk_core`` cycles on
+when a histogram update lands and of 16,000 cycles on one valley-search pass.
+
+Release 1.6.1's closing run r34 (``runs/r34_closing.rst``), on the layout
+that ``make base-lp`` builds at commit e01919b, ended **SIGNOFF PASS** with
+all 29 checks passing, and the project's checks on that layout pass. The
+bench of the two faults is ``make port-cases-test``, with the RTL before the
+mend as its bad case (``runs/r33_port_mends.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.6 (r31)
+     - 1.6.1 (r34)
+     - Source
+   * - power on the workload, tt, bench at 11.95 ns
+     - at most 124.0 mW, aim 95
+     - 90.0 mW
+     - 91.6 mW
+     - sign-off goals
+   * - ``clk_core`` setup at ss, 12.0 ns
+     - slack at least 0, stage margins
+     - +1.179 ns
+     - +1.119 ns (scan data into ``u_ahb_slave``)
+     - sign-off
+   * - hold at ff
+     - slack at least 0, aim +0.03 ns
+     - +0.091 ns
+     - +0.100 ns (``cam_data[40]``)
+     - sign-off
+   * - last site row's flags after the last beat
+     - at most 27 cycles
+     - 23 (276 ns)
+     - 23 (276 ns)
+     - bench, sign-off goals
+   * - clk_core insertion and skew, every corner and mode
+     - 3.5 ns, 0.6 ns (aim 0.1 ns under each)
+     - 2.900 to 3.269 ns, 0.370 ns
+     - 2.994 to 3.471 ns, 0.477 ns at ss (0.234 tt, 0.155 ff)
+     - project clock-tree check
+   * - slew at every SRAM input pin, ss
+     - 0.30 ns (clock pins 0.25 ns)
+     - 0.187, 0.172, 0.153 ns
+     - 0.170 data, 0.165 address, 0.157 clock
+     - project SRAM pin check
+   * - static IR per rail
+     - 3%
+     - 0.27%, 0.27%
+     - 0.29%, 0.29%
+     - sign-off
+   * - correlation with the stage margins
+     - met
+     - -0.168 ns, +0.0%
+     - +0.169 ns, -0.4% (scan-data margin 0.55 ns at global route)
+     - project correlation check
+   * - planned size
+     - about 38,000 placed cells
+     - 41,411 (33,217 synthesized)
+     - 43,082 (34,796 synthesized)
+     - layout
+   * - utilization at the floorplan
+     - reported
+     - 45.3%
+     - 45.5%
+     - project floorplan check
+   * - mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 26 of 30, 15 of 20
+     - 27 of 30, 15 of 20
+     - sign-off
+   * - DRC, LVS, antennas; global route overflow
+     - clean; none
+     - clean; 0
+     - clean; 0
+     - sign-off, global route stage
+
+Open
+~~~~
+
+* The insertion delay of 3.471 ns meets the limit but misses the aim of
+  3.4 ns by 0.071 ns. A trial without the main branch's inverter pair gave
+  3.437 ns with a skew of 0.593 ns, so the pair stays.
+* An ``hresetn`` pulse shorter than one ``hclk`` period, below the 150 ns
+  minimum, can hang a transfer that is waiting (PM4 in
+  ``doc/design_review.rst``), as in every earlier release.
+* Mutant 109 of the control draw survives and cannot be caught: it holds
+  the enable of ``DROP_COUNT`` at 1, which then rewrites the same value.
+* 1.6's open items below still hold.
+
 Release 1.6, power recovery in the base outline
 -----------------------------------------------
 
 Release 1.6 is release 1.5's design, with its RTL unchanged, laid out in
-1.2's outline with ``clk_core`` at 12.0 ns as a drop-in for 1.2. Its
+1.2's outline with ``clk_core`` at 12.0 ns as a drop-in for 1.2. It carries
+the two port faults that release 1.6.1 mends. Its
 configuration is ``signoff/himalia_scl_base_lp.toml`` (``make base-lp``,
 outputs in ``build/base_lp/``). Die, core, rows, macro places, signal pins,
 power pins and grid are 1.2's, read from a record of 1.2's routed layout.

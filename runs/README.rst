@@ -339,3 +339,23 @@ where the sign-off column names a run.
      - 0
      - 45.3% of 6.26 mm2, 41,411 cells
      - r32_release.rst
+   * - r33
+     - d35f889
+     - release 1.6.1: the port mends, the port-cases bench (each case fails before the mend and passes after), a layout to GDS (flow's extraction)
+     - +1.051
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 45.5% of 6.26 mm2, 43,082 cells
+     - r33_port_mends.rst
+   * - r34
+     - e01919b
+     - release 1.6.1 closing run (--record): SIGNOFF PASS, 29 checks, power 91.6 mW; every project check run passes, three of them after a change of their 1.6 bad cases or margin
+     - +1.119
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 45.5% of 6.26 mm2, 43,082 cells
+     - r34_closing.rst

@@ -31,19 +31,19 @@ himalia_scl_1_2,timed_endpoints,55710
 himalia_scl_1_2,wire_length_um,3.04572e+06
 himalia_scl_base_lp,bench_cam_stall_cycles,0
 himalia_scl_base_lp,bench_flag_latency_cycles,23
-himalia_scl_base_lp,cell_area_um2,581745
+himalia_scl_base_lp,cell_area_um2,600345
 himalia_scl_base_lp,core_area_um2,6.25714e+06
 himalia_scl_base_lp,die_area_um2,6.36558e+06
 himalia_scl_base_lp,excepted_endpoints,370
 himalia_scl_base_lp,exceptions,16
-himalia_scl_base_lp,hold_slack_ns,0.091472
+himalia_scl_base_lp,hold_slack_ns,0.100496
 himalia_scl_base_lp,max_delays_ns,12
 himalia_scl_base_lp,period_ns,12
-himalia_scl_base_lp,power_mw,90.0371
-himalia_scl_base_lp,setup_slack_ns,1.17855
-himalia_scl_base_lp,synth_cells,33217
-himalia_scl_base_lp,timed_endpoints,55150
-himalia_scl_base_lp,wire_length_um,3.00982e+06
+himalia_scl_base_lp,power_mw,91.5729
+himalia_scl_base_lp,setup_slack_ns,1.11902
+himalia_scl_base_lp,synth_cells,34796
+himalia_scl_base_lp,timed_endpoints,56092
+himalia_scl_base_lp,wire_length_um,3.12795e+06
 himalia_scl_compact,bench_cam_stall_cycles,0
 himalia_scl_compact,bench_flag_latency_cycles,23
 himalia_scl_compact,cell_area_um2,583008

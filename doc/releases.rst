@@ -39,9 +39,16 @@ longer adopts the camera side's acknowledge during a camera reset, so
 a reader had to guess at, among them a bound of 256 ``clk_core`` cycles on
 when a histogram update lands and of 16,000 cycles on one valley-search pass.
 
-Release 1.6.1's closing run r34 (``runs/r34_closing.rst``), on the layout
-that ``make base-lp`` builds at commit e01919b, ended **SIGNOFF PASS** with
-all 29 checks passing, and the project's checks on that layout pass. The
+Release 1.6.1 is commit d353d44 (tag ``release-1.6.1``) and is signed off.
+From a clean checkout of it beside the lock folder, with an empty build
+folder, ``make signoff`` rebuilt the layout byte for byte and passed all its
+71 steps with the sign-off runs of 1.6.1, 1.5 and 1.4, and ``signoff run
+signoff/himalia_scl_base_lp.toml --release`` ended **SIGNOFF PASS** with 30
+checks passing, record among them (``runs/r35_release.rst``, hand-off
+checksums in ``runs/r35_handoff.sha256``). Its closing run r34
+(``runs/r34_closing.rst``), on the layout that ``make base-lp`` builds at
+commit e01919b, ended **SIGNOFF PASS** with all 29 checks passing, and the
+project's checks on that layout pass. The
 bench of the two faults is ``make port-cases-test``, with the RTL before the
 mend as its bad case (``runs/r33_port_mends.rst``).
 

@@ -359,3 +359,13 @@ where the sign-off column names a run.
      - 0
      - 45.5% of 6.26 mm2, 43,082 cells
      - r34_closing.rst
+   * - r35
+     - d353d44
+     - release 1.6.1: make signoff from a clean checkout (all 71 steps pass; 1.6.1, 1.5 and 1.4 SIGNOFF PASS), --release SIGNOFF PASS; the mutant checks of 1.0 to 1.3 alone OPEN on their 'tool:' rows again
+     - +1.119
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 45.5% of 6.26 mm2, 43,082 cells
+     - r35_release.rst

@@ -55,11 +55,15 @@ locked workload.
 
 ## Signed off and open
 
-Releases 1.4, 1.5, 1.6 and 1.6.1 are signed off. Release 1.6.1's closing
-run (`signoff run signoff/himalia_scl_base_lp.toml --record`, r34) on the
-layout that `make base-lp` builds at commit e01919b ended SIGNOFF PASS with
-all 29 checks, and every project check passes on that layout (the LEF and
-outline record checks, which need the 1.2 layout, run in `make signoff`).
+Releases 1.4, 1.5, 1.6 and 1.6.1 are signed off. Release 1.6.1 is commit
+d353d44 (tag `release-1.6.1`): its closing run (`signoff run
+signoff/himalia_scl_base_lp.toml --record`, r34) on the layout that `make
+base-lp` builds at commit e01919b ended SIGNOFF PASS with all 29 checks,
+and from a clean checkout of d353d44 `make signoff` passed all its steps
+with the sign-off runs of 1.6.1, 1.5 and 1.4, rebuilt that layout byte for
+byte, and `signoff run signoff/himalia_scl_base_lp.toml --release` ended
+SIGNOFF PASS with 30 checks (r35). Every project check passes on the three
+layouts.
 `make port-cases-test` runs the cases of the two port faults, and fails on
 the RTL before the mend (`make port-cases-test-bad`). Release 1.6 (commit
 40a4de9, tag `release-1.6`, r31 and r32), 1.5 (r28, r29) and 1.4 (r25, r26)
@@ -96,7 +100,8 @@ Open, with figures and runs in `doc/releases.rst`:
   value).
 
 The 1.6.1 figures come from the layout that `make base-lp` builds at commit
-e01919b (r33, r34); those of 1.5 come from e194028's (r28, r29), of 1.4 from
+e01919b (r33, r34), which the release commit d353d44 rebuilds byte for byte
+(r35); those of 1.5 come from e194028's (r28, r29), of 1.4 from
 9c93585's (r25, r26) and of 1.2 from r17.
 
 ## Building and checking

@@ -120,8 +120,8 @@ e01919b (r33, r34), which the release commit d353d44 rebuilds byte for byte
 | `make signoff` | every release's flow (1.6.1's in place of 1.6's), the sign-off runs of 1.4, 1.5 and 1.6.1, the project's checks on the 1.2 to 1.6.1 layouts, and the base checks that hold 1.0 to 1.5 to their recorded views; `make signoff-1.0` to `make signoff-1.3` run the earlier configurations alone |
 
 CI (`bash .ci/run`, which runs `make ci` on a clean clone with an empty
-HOME) passed 33 steps in 690 s at 11cb332 (651 s at c0c5460, 694 s at
-3de9967 beside the release build).
+HOME) passed 35 steps in 832 s at b2f0555 (706 s at d353d44 beside the
+release build).
 
 `build/` is scratch space and may be a link to a folder outside the
 checkout. Every stage is redone when the content of its inputs changes.
